@@ -14,6 +14,7 @@ LIMIT_UM = 150.0
 GROUP_GAP_UM = 20.0  # spares closer than this form one group
 SPARE = re.compile(r"\\?spare_")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+TIE = re.compile(r"sg13g2_tie\w+$")  # tie cells only hold the spare inputs
 BUCKET_UM = 200.0
 
 
@@ -62,7 +63,7 @@ def main():
         groups = groups_of(block, spares)
         lines = []
         incomplete = [g for g in groups if not any(SCAN_FLOP.match(m) for m in g[2])
-                      or all(SCAN_FLOP.match(m) for m in g[2])]
+                      or all(SCAN_FLOP.match(m) or TIE.match(m) for m in g[2])]
         for x, y, masters in incomplete[:5]:
             lines.append(f"spare group at ({x:.1f}, {y:.1f}) lacks a scan flop or a gate: {', '.join(masters)}")
 
