@@ -485,8 +485,21 @@ Floorplan
 
 The outline is a rectangle of about 1.8 to 1, wide west to east, sized for 52%
 utilization of standard cells and macros over the core at placement. The macros
-take 14 x 784.48 x 191.34 um = 2.10 mm2. With 0.6 to 0.75 mm2 of cells the core
-is 5.2 to 5.5 mm2, near 3,100 x 1,720 um.
+take 14 x 784.48 x 191.34 um = 2.10 mm2. The outline was fixed at RTL freeze
+from the placed standard-cell area of 1.040 mm2 (scan flops, buffers and repair
+included):
+
+====================  ==========================  ======================
+item                  size                        area
+====================  ==========================  ======================
+core                  3,297.60 x 1,833.30 um      6.045 mm2
+die                   3,317.76 x 1,855.98 um      6.158 mm2
+core margin           10.08 um (x), 11.34 um (y)
+macro channel         123.48 um high, 784.48 um deep
+====================  ==========================  ======================
+
+The core width is rounded to the 0.48 um site and the height to a whole number
+of row pairs (3.78 um), which gives 52.0% and 1.799 to 1.
 
 * Two macro columns of seven, flush with the west and east core edges. West
   holds C0, C2, C4, T0, T2, T4, T6 from north to south, and east holds C1, C3,
@@ -495,10 +508,17 @@ is 5.2 to 5.5 mm2, near 3,100 x 1,720 um.
   the lane sits in the centre and reaches every bank of both columns.
 * Pairs face each other across a shared channel with their backs abutted,
   giving four channels per column that all open into the centre. The channel
-  height is (core height - 7 x 191.34 um) / 4, about 95 um at 1,720 um.
+  height is (core height - 7 x 191.34 um) / 4, 123.48 um at the frozen outline.
 * Each bank's read register, BIST collar and input select sit in its channel
   along the pin edge, where the address and clock pins lie near the middle of
-  the edge.
+  the edge. Nothing else is placed in a channel. Global placement runs with the
+  channels blocked, and then every cell named after a bank, with the gates that
+  serve only that bank's channel, moves to the mean position of the macro pins
+  and channel cells that it connects to.
+* A net that reaches two or more channels gets a buffer at the mouth of each,
+  so that it joins them through the centre and never crosses a macro, where
+  Metal2 to Metal4 are blocked. Scan chains enter each channel at its mouth and
+  leave by it.
 * The centre region (about 1,530 um wide) holds the capture writer, tracker
   and scheduler to the north beside the sample pins, the lanes at mid height,
   and the residual merge, flags, APB, BIST and TAP to the south.
@@ -508,7 +528,7 @@ is 5.2 to 5.5 mm2, near 3,100 x 1,720 um.
   200 um, so every cell is within 150 um of one. The centre region gets a
   grid of cells no larger than 200 x 200 um with a group at each centre, whose
   farthest point is 141 um away, and each channel gets a row of groups at most
-  200 um apart along its middle (at most 117 um to any point of a 116 um
+  200 um apart along its middle (at most 118 um to any point of a 123 um
   channel). Each group holds a nand2, a nor2, an inverter, a mux2 and a scan
   flop on the core clock, all inputs on tie cells.
 * Decap cells fill every gap of four sites or more once the design is

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/route_check.tcl
+
 # ANTENNAS
 # Diodes go in on the global routes, with 20% of margin on the ratio, so that
 # detailed routing finds few left to repair.

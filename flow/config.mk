@@ -52,7 +52,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 6000
 # The core holds standard cells and the 14 macros at 52% utilization, 1.8 times
 # as wide as it is tall. CELL_AREA_UM2 is the placed cell area (scan flops,
 # buffers and repair included) and fixes the outline; it is set at RTL freeze.
-export CELL_AREA_UM2 ?= 940000
+export CELL_AREA_UM2 ?= 1039936
 export MACRO_COUNT = 14
 export MACRO_WIDTH = 784.48
 export MACRO_HEIGHT = 191.34
@@ -115,6 +115,13 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
 # ROUTING
+# The global router gives Metal5 no capacity over a macro while Metal5 is the
+# top routing layer, so the waveform bus, which crosses T0 and T1 on Metal5,
+# always counts as overflow there. Global routing ends with that overflow, the
+# hook after it lists any other (route_check.tcl), and detailed routing, which
+# sees the real tracks, decides. Five iterations leave the least other overflow.
+# Past them the router pushes other nets aside in search of room for the bus.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
 # The built-in antenna repair is replaced by the hook's, which keeps a margin.
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
@@ -131,8 +138,10 @@ $(stage_results)/1_1_yosys_canonicalize.rtlil: $(DESIGN_JSON) $(ADDITIONAL_TYP_L
 $(stage_results)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/fastroute.tcl $(DESIGN_JSON) $(PROJECT_ROOT)/constraints/common.sdc
 $(stage_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/grid_finish.tcl
 $(stage_results)/3_5_place_dp.odb: $(FLOW_DIR)/place_repair.tcl
-$(stage_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_guides.tcl $(FLOW_DIR)/after_global_place.tcl $(FLOW_DIR)/scan_stitch.tcl \
+$(stage_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_guides.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/after_global_place.tcl \
+  $(FLOW_DIR)/scan_stitch.tcl \
   $(FLOW_DIR)/spares.tcl
 $(stage_results)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(PROJECT_ROOT)/constraints/flow.sdc
-$(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/antennas.tcl
+$(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl \
+  $(FLOW_DIR)/antennas.tcl
 $(stage_results)/5_2_route.odb: $(FLOW_DIR)/decap.tcl

@@ -3,7 +3,7 @@
 # which keeps well over half of the free row area as decoupling. Placed after
 # routing they break Metal1 spacing (M1.b), so the fill cells of the last step
 # are plain ones.
-filler_placement {sg13g2_decap_8 sg13g2_decap_4}
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set decaps 0
 foreach inst [[ord::get_db_block] getInsts] {

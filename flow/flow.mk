@@ -84,11 +84,12 @@ views: final
 # Rebuilds every stage that is missing or stale, then runs the sign-off command
 # and the project's own checks. Both run even when the other fails.
 SIGNOFF_OUT = $(BUILD)/signoff/full
+SIGNOFF_FLAGS ?= -j 8
 FLOW_RESULTS_PATH = $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))
 
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D results=$(FLOW_RESULTS_PATH) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D results=$(FLOW_RESULTS_PATH) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks \
 	  FINAL_RESULTS=$(FLOW_RESULTS_PATH) || status=1; \
 	exit $$status

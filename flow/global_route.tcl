@@ -5,3 +5,97 @@
 # columns alone broke the resource count (Metal3 at -1854% reduction), so the
 # layer's own value is lowered.
 set_global_routing_layer_adjustment Metal3 0.15
+
+# CHANNEL MOUTHS
+# A net that reaches two or more macro channels gets a buffer at the mouth of
+# each channel that does not hold its driver, and one at its driver's mouth when
+# the driver sits in a channel. Its Steiner tree can then join the channels only
+# through the centre. Clock leaves, scan hops, shared BIST and select nets
+# otherwise ran straight over the macros, where Metal2 to Metal4 are blocked.
+# The waveform bus crosses over T0 and T1 on Metal5 by design.
+source $::env(FLOW_DIR)/channels.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::mouth_boxes [lindex [channel_layout] 0]
+set ::mouth_reach [expr {round(8.0 * $dbu)}]
+
+proc mouth_zone {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { return centre }
+  dict for {key box} $::mouth_boxes {
+    lassign $box x_low y_low x_high y_high
+    if {$x >= $x_low && $x <= $x_high && $y >= $y_low - $::mouth_reach && $y <= $y_high + $::mouth_reach} {
+      return $key
+    }
+  }
+  return centre
+}
+
+proc mouth_point {zone} {
+  lassign [dict get $::mouth_boxes $zone] x_low y_low x_high y_high
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {[string match channel_west_* $zone] ? $x_high + $::mouth_reach : $x_low - 2 * $::mouth_reach}]
+  return [list [expr {$x / double($dbu)}] [expr {($y_low + $y_high) / 2.0 / $dbu}]]
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+estimate_parasitics -placement
+set mouth_buffers 0
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [string match wave_* [$net getName]]} continue
+  set driver_zone centre
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    set zone [mouth_zone $iterm]
+    if {[$iterm isOutputSignal]} {
+      set driver_zone $zone
+    } elseif {[$iterm isInputSignal]} {
+      dict lappend loads $zone $iterm
+    }
+  }
+  set channels [lsort -unique [concat [dict keys $loads] [list $driver_zone]]]
+  set channels [lsearch -all -inline -not -exact $channels centre]
+  if {[llength $channels] < 2} continue
+
+  set cell [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set net_name [string map {\\ ""} [$net getName]]
+  dict for {zone iterms} $loads {
+    if {$zone eq "centre" || $zone eq $driver_zone} continue
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins [lmap iterm $iterms {get_pins [pin_name $iterm]}] \
+      -location [mouth_point $zone] -buffer_name mouth_buffer_$mouth_buffers -net_name mouth_net_$mouth_buffers
+    incr mouth_buffers
+  }
+  if {$driver_zone ne "centre"} {
+    set outside {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [mouth_zone $iterm] ne $driver_zone} { lappend outside [get_pins [pin_name $iterm]] }
+    }
+    if {[llength $outside]} {
+      insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $outside \
+        -location [mouth_point $driver_zone] -buffer_name mouth_buffer_$mouth_buffers -net_name mouth_net_$mouth_buffers
+      incr mouth_buffers
+    }
+  }
+  incr split_nets
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+utl::info FLW 972 "Split $split_nets nets at the channel mouths with $mouth_buffers buffers"
+
+# CLOCK RULES
+# The waveform bus leaves overflow that no iteration removes, and the router
+# then takes the non-default rule off one clock net after another, running its
+# iterations again after each. The tree's nets are routed with the default rule
+# from the start instead.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  $net setNonDefaultRule NULL
+  incr cleared
+}
+utl::info FLW 973 "Took the non-default rule off $cleared clock nets"

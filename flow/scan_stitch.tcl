@@ -1,8 +1,9 @@
 # SCAN CHAINS
 # Eight chains of equal length are stitched by location once cells are placed.
-# Flops on the core clock tree are ordered along a serpentine of vertical strips
-# and cut into chains, and the APB tree's flops close the last chain behind a
-# lockup latch. The TAP's flops (tck tree) stay out and hold their state in
+# Flops on the core clock tree are ordered through the west channels, a
+# serpentine of vertical strips over the centre and the east channels, and cut
+# into chains, and the APB tree's flops close the last chain behind a lockup
+# latch. The TAP's flops (tck tree) stay out and hold their state in
 # shift. No chain ends on a synchronizer's first stage.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,24 +50,38 @@ proc connect_pin {inst pin net} {
 
 # SCAN MODE BUFFERS
 # Case analysis holds scan_mode, so buffer_ports and repair_design leave its net
-# alone. Each group of up to eight loads, taken west to east, gets its own
-# buffer at the group's centre. This comes before the stitching, whose database
-# edits leave the parasitics that insert_buffer needs out of date (EST-0104).
+# alone. Each group of up to eight loads in one channel or in the centre, taken
+# west to east, gets its own buffer at the group's centre. This comes before
+# the stitching, whose database edits leave the parasitics that insert_buffer
+# needs out of date (EST-0104).
 set mode_net [[$block findBTerm scan_mode] getNet]
 set loads {}
 foreach iterm [$mode_net getITerms] {
   if {![$iterm isInputSignal]} continue
   lassign [$iterm getAvgXY] found x y
-  lappend loads [list $x $y [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  set zone centre
+  dict for {key box} [lindex [channel_layout] 0] {
+    lassign $box x_low y_low x_high y_high
+    if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} { set zone $key }
+  }
+  lappend loads [list $x $y [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] $zone]
 }
-set loads [lsort -integer -index 0 $loads]
-for {set first 0} {$first < [llength $loads]} {incr first 8} {
-  set group [lrange $loads $first [expr {$first + 7}]]
+set groups {}
+foreach load [lsort -index 3 [lsort -integer -index 0 $loads]] {
+  if {![llength $groups] || [llength [lindex $groups end]] == 8 || [lindex $groups end end 3] ne [lindex $load 3]} {
+    lappend groups [list $load]
+  } else {
+    lset groups end [concat [lindex $groups end] [list $load]]
+  }
+}
+set index 0
+foreach group $groups {
   set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($dbu)}]
   set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$mode_net getName]] \
     -load_pins [lmap load $group {get_pins [lindex $load 2]}] -location [list $x $y] \
-    -buffer_name scan_mode_buffer_[expr {$first / 8}]
+    -buffer_name scan_mode_buffer_$index
+  incr index
 }
 
 # FLOPS BY CLOCK TREE
@@ -78,29 +93,69 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   connect_pin $inst SCE $scan_enable
   set root [clock_root [$inst findITerm CLK]]
-  lassign [$inst getLocation] x y
-  set key [list [expr {$x / $strip}] $y [$inst getName] $inst]
   if {[string match *u_core_clock_mux* $root]} {
-    lappend core_flops $key
+    lappend core_flops $inst
   } elseif {[string match *u_apb_clock_mux* $root]} {
-    lappend apb_flops $key
+    lappend apb_flops $inst
   } else {
     connect_pin $inst SCD [[$inst findITerm Q] getNet]
     incr held
   }
 }
 
-# Serpentine: strips west to east, up the even strips and down the odd ones.
-proc serpentine {flops} {
-  set order {}
-  foreach flop [lsort -integer -index 1 $flops] {
-    lassign $flop column y
-    lappend order [list $column [expr {$column % 2 ? -$y : $y}] [lindex $flop 3]]
+# ORDER
+# A chain never jumps from one macro channel to another across a macro. It
+# enters each channel at the mouth, runs out along the upper pin row and back
+# along the lower one. West channels come first from north to south, then
+# strips of the centre west to east, up the even strips and down the odd ones,
+# then east channels in the direction that the last strip ends.
+proc scan_order {flops strip} {
+  lassign [channel_layout] boxes
+  set channels [dict create]
+  set centre {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set zone ""
+    dict for {key box} $boxes {
+      lassign $box x_low y_low x_high y_high
+      if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} { set zone $key }
+    }
+    if {$zone eq ""} {
+      set column [expr {$x / $strip}]
+      lappend centre [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    } else {
+      lassign [dict get $boxes $zone] x_low y_low x_high y_high
+      set upper [expr {2 * $y >= $y_low + $y_high}]
+      set depth [expr {[string match channel_west_* $zone] ? $x_high - $x : $x - $x_low}]
+      dict lappend channels $zone [list [expr {$upper ? 0 : 1}] [expr {$upper ? $depth : -$depth}] $inst]
+    }
   }
-  return [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $flop 2}]
+  set centre [lsort -integer -index 0 [lsort -integer -index 1 $centre]]
+  set west {}
+  set east {}
+  foreach key [dict keys $boxes] {
+    set low [lindex [dict get $boxes $key] 1]
+    if {[string match channel_west_* $key]} { lappend west [list $low $key] } else { lappend east [list $low $key] }
+  }
+  set last_column [expr {[llength $centre] ? [lindex $centre end 0] : 0}]
+  set west [lsort -integer -decreasing -index 0 $west]
+  set east [lsort -integer [expr {$last_column % 2 ? "-increasing" : "-decreasing"}] -index 0 $east]
+  set order {}
+  foreach entry [concat $west [list centre] $east] {
+    if {$entry eq "centre"} {
+      foreach flop $centre { lappend order [lindex $flop 2] }
+      continue
+    }
+    set key [lindex $entry 1]
+    if {![dict exists $channels $key]} continue
+    foreach flop [lsort -integer -index 0 [lsort -integer -index 1 [dict get $channels $key]]] {
+      lappend order [lindex $flop 2]
+    }
+  }
+  return $order
 }
-set core_order [serpentine $core_flops]
-set apb_order [serpentine $apb_flops]
+set core_order [scan_order $core_flops $strip]
+set apb_order [scan_order $apb_flops $strip]
 set total [expr {[llength $core_order] + [llength $apb_order]}]
 set length [expr {($total + $chain_count - 1) / $chain_count}]
 
