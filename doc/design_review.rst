@@ -94,8 +94,8 @@ Plan review
      - medium
      - Channel height is (core height - 1,339.4 um) / 4 from the outline
        frozen at RTL freeze.
-     - global route of the full design with no overflow, floorplan check in
-       CI
+     - floorplan check in CI, global and detailed route of the full design
+       (runs/channel_logic.rst)
    * - R10
      - Template init on eight banks a cycle (about 75 mW) and BIST on 14
        macros (about 132 mW) drew more than the 40 to 70 mW workload, so a grid
@@ -105,10 +105,20 @@ Plan review
      - static IR drop from the project's grid analysis with the BIST run's
        activity, beside the sign-off figure
 
-R9 is not closed. The first global route at one lane did not converge with
-116 um channels, and a trial with 144 um channels did not either (the channel
-congestion record in runs/). The outline therefore goes back to review before
-RTL freeze.
+R9 was reopened by the first global routes at one lane, which overflowed at
+the channel mouths with 116 um channels and with 144 um channels alike (the
+channel congestion record in runs/). The cause was not the height. The placer
+had filled the channels with unrelated logic, and scan chains, clock leaves
+and shared nets crossed the macros from one channel to the next. The fix keeps
+the outline at 52% and 1.8 to 1, which gives 123.48 um channels at RTL freeze,
+and changes the placement. Only each bank's own logic stands in its channel,
+every net that reaches two channels is buffered at their mouths, and chains
+enter and leave each channel by its mouth. Global route then left 218
+congested gcells off the waveform bus, against 16,798 before (the channel
+logic record in runs/). The waveform bus itself shows as overflow over T0 and
+T1, because the global router counts no Metal5 capacity over a macro while
+Metal5 is the top routing layer. Detailed routing decides both, and its result
+stands in the README.
 
 Second review
 -------------

@@ -122,10 +122,16 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # sees the real tracks, decides. Five iterations leave the least other overflow.
 # Past them the router pushes other nets aside in search of room for the bus.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
-# The built-in antenna repair is replaced by the hook's, which keeps a margin.
-export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
+# With the bus's overflow left in, each incremental global route after a repair
+# ran for over 25 minutes. Timing is repaired on placement wires in the hook
+# ahead of global routing instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair at global route reroutes its diodes' nets incrementally, which
+# ran for over 10 minutes on one thread past the bus's overflow. Antennas are
+# repaired after detailed routing only.
+export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -142,6 +148,5 @@ $(stage_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_guides.tcl $(FLOW_DIR)/chan
   $(FLOW_DIR)/scan_stitch.tcl \
   $(FLOW_DIR)/spares.tcl
 $(stage_results)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(PROJECT_ROOT)/constraints/flow.sdc
-$(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl \
-  $(FLOW_DIR)/antennas.tcl
+$(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl
 $(stage_results)/5_2_route.odb: $(FLOW_DIR)/decap.tcl

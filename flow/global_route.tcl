@@ -1,3 +1,17 @@
+# INCREMENTAL ROUTES
+# The flow's incremental routes after this hook pass neither -allow_congestion
+# nor an iteration count, so they stop on the waveform bus's overflow
+# (GRT-0116) or run the default 50 iterations. Every call in this stage gets
+# both.
+if {[info commands global_route_stock] eq ""} {
+  rename global_route global_route_stock
+  proc global_route {args} {
+    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+    if {"-congestion_iterations" ni $args} { lappend args -congestion_iterations 5 }
+    uplevel 1 [list global_route_stock {*}$args]
+  }
+}
+
 # CHANNEL CAPACITY
 # The macro channels carry every bank's address, data and mask from the centre
 # and the read data back, and with Metal3 derated by half they overflow, so
@@ -86,6 +100,17 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 utl::info FLW 972 "Split $split_nets nets at the channel mouths with $mouth_buffers buffers"
+
+# REPAIR
+# The mouth buffers add a stage to each split net, so slew and timing are
+# repaired here on placement wires, before the routes are drawn.
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 
 # CLOCK RULES
 # The waveform bus leaves overflow that no iteration removes, and the router

@@ -74,9 +74,21 @@ lists every other net in the congestion report, and detailed routing, which
 sees the real Metal5 tracks in the band, decides. More iterations only pushed
 other nets aside: non-waveform entries went from 247 after 5 to 299 after 10.
 
-The router also took the non-default rule off one clock net after another and
-ran its iterations again after each, so the tree's nets now start with the
-default rule.
+The overflow that the bus leaves had three more effects, each met by a change
+in the flow:
+
+* The router took the non-default rule off one clock net after another and ran
+  its iterations again after each, so the tree's nets now start with the
+  default rule (104 nets).
+* The flow's incremental routes after repair pass neither ``-allow_congestion``
+  nor an iteration count. One ran 50 iterations for over 25 minutes, and the
+  one after power recovery stopped with ``GRT-0116``. Every ``global_route``
+  call of the stage now gets both, timing is repaired on placement wires in the
+  hook ahead of global routing (WNS -0.01 ns and hold +0.05 ns in the flow
+  SDC), and the repair after global routing is skipped.
+* Antenna repair at global route inserted 361 diodes and then rerouted for over
+  10 minutes on one thread, so antennas are repaired after detailed routing
+  only.
 
 Results
 -------
@@ -89,8 +101,9 @@ utilization              56% after tree      46%                 51.7% at placem
 placed WNS, func slow    -2.476 ns           not read            +0.009 ns
 after tree, flow SDC     -0.863 ns           not read            -0.02 ns
 congested gcells         16,798 (5 passes)   2,646 at best       3,096 (5 passes)
-of them off the bus      not counted         not counted         218
+of them off the bus      not counted         not counted         218, then 226
 =======================  ==================  ==================  ==================
 
-Of the 218 gcells off the waveform bus, 148 lie in the third channels from the
+The last figure, 226, is from the run that carried the changes above
+(``grt_overflow.txt``), whose global route took 69 s. Of the 218 gcells off the waveform bus, 148 lie in the third channels from the
 top, within 300 um of the mouth, and overflow by one to five tracks.

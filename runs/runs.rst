@@ -132,3 +132,33 @@ violation count.
      - not run
      - 1.04 mm2
      - placement_timing.rst
+   * - channel logic in front of its pins, frozen outline, variant ``fence``
+     - c7a69e4
+     - placement repair
+     - +0.009
+     - 0.000
+     - +0.107
+     - not recorded
+     - not run
+     - 1.02 mm2
+     - channel_logic.rst
+   * - same, clock tree and global route
+     - c7a69e4
+     - global route
+     - -0.02 (flow SDC, after the tree)
+     - -0.05
+     - +0.05
+     - 3,096 gcells, 218 off the waveform bus
+     - not run
+     - not read
+     - channel_logic.rst
+   * - ``make ci`` on a clean clone
+     - c7a69e4
+     - placement repair
+     - +0.009
+     - 0.000
+     - +0.107
+     - not recorded
+     - not run
+     - 1.02 mm2
+     - rtl_freeze.rst
