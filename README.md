@@ -16,40 +16,46 @@ eight scan chains.
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed design of commit bd0694e: the two macro columns
-flush with the west and east edges, the four channels of each column open to
-the centre, and the two waveform stages beside T0 and T1.
+The picture is the placed design of commit c7a69e4 at the frozen outline: the
+two macro columns flush with the west and east edges, each bank's own logic in
+front of its pins in the channels, the lane and control logic in the centre,
+and the two waveform stages beside T0 and T1.
 
-**The block is not signed off.** The RTL, testbench, model, constraints and the
-flow through placement are done and meet the placement timing target. No
-routed layout has been through sign-off yet (see Status).
+**The block is not signed off.** RTL freeze is declared (runs/rtl_freeze.rst).
+The flow runs through global routing with the channel congestion solved, and
+detailed routing and sign-off of the routed layout are in progress (see
+Status).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placed, slow corner, func | WNS >= -0.42 ns (5% of 8.47 ns) | -0.053 ns, TNS -0.147 ns, hold +0.100 ns, after setup repair at placement | `make ci` at commit cc52f18 (runs/placement_timing.rst) |
+| core clock, placed, slow corner, func | WNS >= -0.42 ns (5% of 8.47 ns) | +0.009 ns, TNS 0, hold +0.107 ns, after setup repair at placement | `make ci` on a clean clone of commit c7a69e4 (runs/channel_logic.rst) |
+| core clock after the tree, flow SDC, both corners | sign-off after routing | -0.01 ns, TNS -0.05 ns, hold +0.05 ns, before global routing | variant `fence`, commit c92aa38 |
 | lane count | 1 to 3, nearest 32,000 cells as placed | 1 lane | runs/trial_synthesis.rst |
-| cells | about 32,000 at the lane count built | 47,772 logic cells and 19,867 buffers as placed (missed, open) | runs/trial_synthesis.rst, commit bd0694e |
-| lane cycles per window, N x L / 64 | at most 160 | 129.1 (N = 8,265, L = 1) | bench `test=workload`, `make ci` at commit cc52f18 |
-| window interval W | at most 160 | 129 | bench `test=workload`, `make ci` at commit cc52f18 |
-| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass, 4 survivors that the ports cannot reach | `make ci` at commit cc52f18 |
-| utilization | 52% of the core | 53.7% (67,638 cells, 1.04 mm2) | floorplan check in `make ci` at commit cc52f18 |
-| aspect ratio | about 1.8 to 1 | 1.800 (core 3,244.8 x 1,803.1 um) | own check `utilization`, commit bd0694e |
+| cells | about 32,000 at the lane count built | 65,288 as placed, about 20,000 of them buffers (missed, open) | `make ci`, commit c7a69e4 |
+| lane cycles per window, N x L / 64 | at most 160 | 129.1 (N = 8,265, L = 1) | bench `test=workload`, `make ci` at commit c7a69e4 |
+| window interval W | at most 160 | 129 | bench `test=workload`, `make ci` at commit c7a69e4 |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 39.1 s | `make ci` at commit c7a69e4 |
+| utilization | 52% of the core | 51.7% (65,288 cells, 1.024 mm2) at placement; outline sized for 52.0% | floorplan check in `make ci` at commit c7a69e4 |
+| aspect ratio | about 1.8 to 1 | 1.799 (core 3,297.6 x 1,833.3 um) | same |
+| global route | no overflow | 226 congested gcells off the waveform bus; the bus overflows over T0 and T1 because the router counts no Metal5 there | variant `fence`, commit c92aa38 (runs/channel_logic.rst) |
 | clock-domain crossings | each listed with its scheme | pass, 13 items | `signoff --only crossings` on the placed database of commit bd0694e (runs/placed_checks.rst) |
 | gate-level bench | every run passes on the synthesized and final netlists | pass on the synthesized and placed netlists, 22 items | `signoff --only gatesim` on the placed database of commit bd0694e |
 | netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass | `signoff --only size,structure`, same database |
-| constraints | sdc, constrained and exceptions in three modes | pass | `signoff --early` in `make ci` at commit cc52f18 |
+| constraints | sdc, constrained and exceptions in three modes | pass | `signoff --early` in `make ci` at commit c7a69e4 |
 | spare groups | every cell within 150 um of one | 130.7 um, 122 groups | own check `spare_distance`, commit bd0694e |
 | waveform stages | exactly two registers port to port | 2 on all 129 bits | own check `waveform_stages`, commit bd0694e |
 | memory BIST on the netlist | all 14 macros pass | pass (status 0x4000) | own check `bist_netlist`, placed netlist of commit bd0694e |
 | static IR drop, BIST activity | 1.6% per rail | 0.42% (estimated wires, typical corner) | own check `ir_drop_bist`, commit bd0694e |
 | reset, no unknown control output | none unknown after reset | pass | own check `reset_x` |
-| decap | at least half of the free row area | 0.0% (decap goes in before detailed routing) | own check `decap_share`, commit bd0694e |
+| decap | at least half of the free row area | 212,741 decap cells placed before detailed routing; share not yet measured on a final database | variant `fence`, commit c92aa38 |
 | static IR drop at the workload's power | 1.6% per rail | not run | |
 | setup and hold after routing, DRC, LVS, antennas, density | sign-off | not run | |
-| scan chains | eight, balanced within 5% | 972 to 979 flops, 7,825 of 8,013 scan flops (the rest are TAP and spare flops) | floorplan check in `make ci` at commit cc52f18 |
-| scan shift through eight chains | every chain shifts | passed on an earlier two-lane placement only | own check `scan_shift` |
+| scan chains | eight, balanced within 5% | 972 to 979 flops, 7,825 of 8,013 scan flops (the rest are TAP and spare flops) | floorplan check in `make ci` at commit c7a69e4 |
+| scan shift through eight chains | every chain shifts | pass on the placed netlist of variant `final3`, before the channel-aware chain order | own check `scan_shift` (runs/own_check_failures.rst) |
+
+Every own check was seen to fail on a bad input (runs/own_check_failures.rst).
 
 ## Status
 
@@ -60,44 +66,41 @@ Closed:
   covering test or run for every finding of both reviews.
 - Bit-exact Python model (`model/`) and the self-checking testbench (`tb/`),
   eleven runs, all passing, with coverage and mutants passing in CI.
-- Full RTL at one lane, pipelined until placed timing met the target.
+- Full RTL at one lane, pipelined until placed timing met the target, and
+  frozen at commit 533129d with the outline that 52% at 1.8 to 1 gives
+  (runs/rtl_freeze.rst).
 - Constraints for `func`, `shift` and `bist`, passing the early sign-off run,
   and the crossing entries, passing the crossings check.
 - The flow through placement on the designed floorplan, with scan flops,
-  eight stitched chains, spare groups and timing repair, held to the
-  floorplan and scan targets by `scripts/check_floorplan.py` in CI.
+  eight channel-aware chains, spare groups, channel logic in front of its
+  macros and timing repair, held to the floorplan and scan targets by
+  `scripts/check_floorplan.py` in CI.
+- Clock tree with the macro clock pins hung ahead of the register tree, and a
+  global route that no longer overflows at the channel mouths
+  (runs/channel_logic.rst).
 
 Open:
 
-- The clock tree, routing, fill and GDS stages exist in `flow/` but have not
-  completed a run. Global routing of the first attempt overflowed at the
-  mouths of the macro channels, which 284 to 564 nets must pass against about
-  447 routes at a channel height of 116 um (runs/channel_congestion.rst). The
-  fixes are taller channels, which move the outline away from 52% at 1.8 to 1
-  and so go back to review, input select at the channel mouth, and narrower
-  capture-bank buses. A trial at 46% utilization with 144 um channels cut the
-  congested cells to 2,646 but still did not converge. So `make signoff` has not run, and no timing, power,
-  layout, DRC or LVS check of sign-off has a result on a routed layout. The
-  hand-off views have not been written.
-- RTL freeze is not declared, because the first routed run has not been
-  through sign-off.
-- The cell count is about 50% above the plan's estimate at the lane count
-  built (runs/trial_synthesis.rst).
-- Decap is not in the placed database; the own check fails until the routed
-  database exists (`signoff/pending`).
-- The bench runs take about 44 s together, over the 40 s that sign-off aims
-  at, which slows its gate-level and mutant runs.
+- Detailed routing of the full design was still running at the end of this
+  work, so there is no routed database, no filled GDS, no hand-off view and no
+  result of `make signoff` yet. The first pass of the detailed router left
+  36,626 violations and the second 10,865.
+- Review finding R9 stays open until detailed routing ends clean.
+- The cell count is about twice the plan's estimate at the lane count built
+  (runs/trial_synthesis.rst, runs/rtl_freeze.rst).
+- Register clock skew is about 0.7 ns at the slow corner, from balancing the
+  gated lane tree against the free one, and the macros' lead over their own
+  read registers is 0.23 to 0.62 ns against the plan's 0.3 to 0.5 ns.
 - Four mutants survive because the ports cannot reach them: the BIST compare
   of one bank, which only a faulty memory trips, and three template
   write-back stalls, which one lane never meets. A template parity error
   cannot be caused from the ports either, so the parity check is covered by
   the lane's own unit simulation only.
-- The Metal5 straps over the cell rows, which pdngen refuses with PDN-0179,
-  are drawn by script over the centre region and are not yet checked by a
-  routed run. The channels keep their Metal5 for the bank buses.
 - The kit's density rule for TopMetal2 (TM2.c) asks for fill on a layer that
   belongs to the chip. The fill script adds it, which chip integration must
   agree to.
+- The hand-off timing views are written from the mode SDC, whose port driver
+  (`sg13g2_buf_4`) then counts in every input arc.
 
 ## Tools
 
@@ -114,7 +117,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement, the early sign-off run on the placed
-database and the floorplan and scan check, in about 40 minutes. Other targets:
+database and the floorplan and scan check, in about 20 minutes. Other targets:
 
 | target | what it does |
 |---|---|
@@ -125,6 +128,11 @@ database and the floorplan and scan check, in about 40 minutes. Other targets:
 | `make floorplan-check` | floorplan and scan targets on the placed database |
 | `make own-checks` | the project's own checks on the final database |
 | `make signoff` | the whole flow to the filled GDS, the views, sign-off and the own checks |
+| `make signoff FLOW_VARIANT=firstpass DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1` | the same with one pass of the detailed router and no antenna repair, for a first look at sign-off |
+
+`FLOW_VARIANT` names the flow's folders under `build/flow`, `FLOW_THREADS`
+sets the threads (8 by default), and `SIGNOFF_OUT` and `CHECK_DIR` move the
+sign-off and own-check reports.
 
 `build/` is a scratch folder that every target rebuilds from the committed
 files.
