@@ -115,21 +115,19 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 
 # ROUTING
-# The global router gives Metal5 no capacity over a macro while Metal5 is the
-# top routing layer, so the waveform bus, which crosses T0 and T1 on Metal5,
-# always counts as overflow there. Global routing ends with that overflow, the
-# hook after it lists any other (route_check.tcl), and detailed routing, which
-# sees the real tracks, decides. Five iterations leave the least other overflow.
-# Past them the router pushes other nets aside in search of room for the bus.
+# Global routing ends with what overflow is left after five iterations, the
+# hook after it lists it (route_check.tcl), and detailed routing, which sees
+# the reserved tracks too, decides. Past five iterations the router pushed
+# other nets aside in search of room for the waveform bus.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
-# With the bus's overflow left in, each incremental global route after a repair
-# ran for over 25 minutes. Timing is repaired on placement wires in the hook
+# With overflow left in, each incremental global route after a repair ran for
+# over 25 minutes. Timing is repaired on placement wires in the hook
 # ahead of global routing instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna repair at global route reroutes its diodes' nets incrementally, which
-# ran for over 10 minutes on one thread past the bus's overflow. Antennas are
+# ran for over 10 minutes on one thread past the overflow. Antennas are
 # repaired after detailed routing only.
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -1,8 +1,7 @@
 # INCREMENTAL ROUTES
 # The flow's incremental routes after this hook pass neither -allow_congestion
-# nor an iteration count, so they stop on the waveform bus's overflow
-# (GRT-0116) or run the default 50 iterations. Every call in this stage gets
-# both.
+# nor an iteration count, so they stop on any overflow left (GRT-0116) or run
+# the default 50 iterations. Every call in this stage gets both.
 if {[info commands global_route_stock] eq ""} {
   rename global_route global_route_stock
   proc global_route {args} {
@@ -11,6 +10,17 @@ if {[info commands global_route_stock] eq ""} {
     uplevel 1 [list global_route_stock {*}$args]
   }
 }
+
+# METAL5 OVER THE MACROS
+# The router gives Metal5 no capacity over a macro while Metal5 is the top
+# routing layer, and the waveform bus crosses T0 and T1 on Metal5. Guided over
+# the macros on any layer, its nets left 2,700 shorts with the macros' Metal4
+# supply pins after six passes of the detailed router. TopMetal1 joins the
+# range for global routing with all of its capacity taken away, which gives
+# Metal5 its tracks back, and route_check.tcl ends the range at Metal5 again
+# before the database is written.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
 
 # CHANNEL CAPACITY
 # The macro channels carry every bank's address, data and mask from the centre
@@ -113,9 +123,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # CLOCK RULES
-# The waveform bus leaves overflow that no iteration removes, and the router
-# then takes the non-default rule off one clock net after another, running its
-# iterations again after each. The tree's nets are routed with the default rule
+# With overflow left after its iterations, the router takes the non-default
+# rule off one clock net after another, running its iterations again after
+# each. The tree's nets are routed with the default rule
 # from the start instead.
 set cleared 0
 foreach net [$block getNets] {

@@ -1,7 +1,7 @@
 # GLOBAL ROUTE OVERFLOW
-# The waveform bus overflows over T0 and T1, where the router counts no Metal5.
-# Overflow on any other net is written to grt_overflow.txt for the run record,
-# and detailed routing, which has the reserved tracks too, decides.
+# Overflow is written to grt_overflow.txt for the run record, with the
+# waveform bus apart, and detailed routing, which has the reserved tracks too,
+# decides.
 set others [dict create]
 set gcells 0
 set reports [glob -nocomplain $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_post_*.rpt]
@@ -32,3 +32,18 @@ if {[dict size $others]} {
 } else {
   utl::info FLW 982 "Global route overflow only on the waveform bus ([llength $reports] reports read)"
 }
+
+# ROUTING LAYERS
+# Signals end at Metal5 again for detailed routing. A guide on TopMetal1 would
+# lead a signal there, so none may exist.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set top_guides 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq "TopMetal1"} { incr top_guides }
+  }
+}
+if {$top_guides} {
+  utl::error FLW 983 "$top_guides global route guides on TopMetal1"
+}
+utl::info FLW 984 "No global route guide above $::env(MAX_ROUTING_LAYER)"

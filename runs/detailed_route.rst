@@ -1,0 +1,84 @@
+First detailed routes
+=====================
+
+Both runs start from the global route of commit c92aa38 (variant ``fence``,
+runs/channel_logic.rst), with decap and fill in every free site before routing
+(212,741 decap cells).
+
+Full run
+--------
+
+The detailed router on 8 threads brought the violations down over six passes,
+about 20 to 28 minutes each:
+
+====  ==========
+pass  violations
+====  ==========
+0     36,626
+1     10,865
+2     10,274
+3     3,228
+4     2,878
+5     2,757
+====  ==========
+
+We stopped it in the seventh pass, because the count had nearly stopped
+falling. The router's report after the fifth pass places 2,687 of the 2,757
+violations over the macros, and all but a few of those are on the waveform
+bus:
+
+============================  ==========
+where                         violations
+============================  ==========
+over the macros, Metal4       1,855
+over the macros, Metal5       529
+over the macros, Metal2/3     303
+in the channels               28
+in the centre                 15
+============================  ==========
+
+Most are shorts between ``wave_in_data`` or ``wave_out_data`` nets and the
+macros' VDD and VSS on Metal4, and between bus nets at the pins on the die
+edge. The global router counts no Metal5 over a macro while Metal5 is the top
+routing layer, so it guided the bus over T0 and T1 on whatever layer it chose,
+Metal4 included, and the detailed router followed. Outside the bus only about
+70 violations were left, so the channel fix of runs/channel_logic.rst holds in
+detailed routing too.
+
+With only the bus's 258 nets routed, giving the global router TopMetal1 as a
+layer with all of its capacity taken away brought Metal5's resource back from
+941,899 to 1,218,405 and the bus's overflow from 3,528 to 353, with no demand on
+TopMetal1. The flow now does that during global routing and ends the signal
+range at Metal5 again before the database is written. A guide on TopMetal1
+stops the flow.
+
+On the full design (commit of this record), global routing then ended with a
+total overflow of 417 tracks against 5,131 before, in 363 gcells of which one
+lies off the bus, and no guide on TopMetal1 (``FLW-0984``):
+
+==========  ===============  ===============
+layer       overflow before  overflow after
+==========  ===============  ===============
+Metal2      1,100            14
+Metal3      1,022            0
+Metal4      2,248            356
+Metal5      761              47
+==========  ===============  ===============
+
+The overflow left is the bus's vertical steps over the macros, where Metal4
+is blocked. The 226 congested gcells at the channel mouths are gone as well,
+since Metal5 over the macros now takes part of the channels' traffic.
+
+First pass for sign-off
+-----------------------
+
+To take a routed layout through sign-off in the same session, variant
+``firstpass`` copies the global route above and runs
+
+    make signoff FLOW_VARIANT=firstpass FLOW_THREADS=6 DETAILED_ROUTE_END_ITERATION=1 \
+      SKIP_ANTENNA_REPAIR_POST_DRT=1 SIGNOFF_OUT=build/signoff/firstpass \
+      CHECK_DIR=build/checks_firstpass SIGNOFF_FLAGS="-j 8 --record"
+
+which stops the router after its first two passes and skips antenna repair.
+Its layout is known to be dirty. It serves to see every other check of
+sign-off on a routed, filled and extracted design.
