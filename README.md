@@ -22,9 +22,9 @@ front of its pins in the channels, the lane and control logic in the centre,
 and the two waveform stages beside T0 and T1.
 
 **The block is not signed off.** RTL freeze is declared (runs/rtl_freeze.rst).
-The flow runs through global routing with the channel congestion solved, and
-detailed routing and sign-off of the routed layout are in progress (see
-Status).
+The flow runs through global routing with the channel congestion solved.
+Detailed routing has not yet ended clean, and no `make signoff` run has
+reached its end (see Status).
 
 ## Targets and results
 
@@ -39,7 +39,8 @@ Status).
 | bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 39.1 s | `make ci` at commit c7a69e4 |
 | utilization | 52% of the core | 51.7% (65,288 cells, 1.024 mm2) at placement; outline sized for 52.0% | floorplan check in `make ci` at commit c7a69e4 |
 | aspect ratio | about 1.8 to 1 | 1.799 (core 3,297.6 x 1,833.3 um) | same |
-| global route | no overflow | 226 congested gcells off the waveform bus; the bus overflows over T0 and T1 because the router counts no Metal5 there | variant `fence`, commit c92aa38 (runs/channel_logic.rst) |
+| global route | no overflow | total overflow 417 tracks in 363 gcells, all but one on the waveform bus's steps over T0 and T1 | variant `fence`, commit 4ce969d (runs/detailed_route.rst) |
+| detailed route | no violation | 2,757 after six passes on the guides of commit c92aa38, 2,687 of them the waveform bus over the macros; the run on the guides of commit 4ce969d was still going | variant `fence` (runs/detailed_route.rst) |
 | clock-domain crossings | each listed with its scheme | pass, 13 items | `signoff --only crossings` on the placed database of commit bd0694e (runs/placed_checks.rst) |
 | gate-level bench | every run passes on the synthesized and final netlists | pass on the synthesized and placed netlists, 22 items | `signoff --only gatesim` on the placed database of commit bd0694e |
 | netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass | `signoff --only size,structure`, same database |
@@ -81,10 +82,15 @@ Closed:
 
 Open:
 
-- Detailed routing of the full design was still running at the end of this
-  work, so there is no routed database, no filled GDS, no hand-off view and no
-  result of `make signoff` yet. The first pass of the detailed router left
-  36,626 violations and the second 10,865.
+- Detailed routing does not end clean yet. On the first guides it stalled at
+  2,757 violations, nearly all of them the waveform bus over T0 and T1, where
+  the global router had counted no Metal5. The global route now sees those
+  tracks (runs/detailed_route.rst), and the detailed route on it was still
+  running when this was written. So there is no clean routed database, no
+  hand-off view and no finished `make signoff` run.
+- A first pass for sign-off (variant `firstpass`, two router passes, 10,865
+  violations left, no antenna repair) had reached fill and sign-off when this
+  was written. Its results are not in this README.
 - Review finding R9 stays open until detailed routing ends clean.
 - The cell count is about twice the plan's estimate at the lane count built
   (runs/trial_synthesis.rst, runs/rtl_freeze.rst).
@@ -128,7 +134,7 @@ database and the floorplan and scan check, in about 20 minutes. Other targets:
 | `make floorplan-check` | floorplan and scan targets on the placed database |
 | `make own-checks` | the project's own checks on the final database |
 | `make signoff` | the whole flow to the filled GDS, the views, sign-off and the own checks |
-| `make signoff FLOW_VARIANT=firstpass DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1` | the same with one pass of the detailed router and no antenna repair, for a first look at sign-off |
+| `make signoff FLOW_VARIANT=firstpass DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1` | the same with two passes of the detailed router and no antenna repair, for a first look at sign-off |
 
 `FLOW_VARIANT` names the flow's folders under `build/flow`, `FLOW_THREADS`
 sets the threads (8 by default), and `SIGNOFF_OUT` and `CHECK_DIR` move the
