@@ -73,7 +73,11 @@ set block [ord::get_db_block]
 
 # The waveform ports' buffers join their stage's fence. Left free, the output
 # buffers were legalized into the channel under T1, and every wave_out net then
-# climbed the 10 um core margin to its pin.
+# climbed the 10 um core margin to its pin. Each buffer also stands at its
+# pin's height on the fence's macro side, so that the bus crosses T0 and T1 in
+# pin order. Crossing in the placer's order, the bus had to change tracks over
+# T1, where only Metal5 is free, and left over 500 shorts there after ten
+# passes of the detailed router.
 foreach group [$block getGroups] {
   set fence_group([$group getName]) $group
 }
@@ -88,6 +92,11 @@ foreach bterm [$block getBTerms] {
     set inst [$iterm getInst]
     if {![string match sg13g2_buf* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
     $fence_group($group) addInst $inst
+    set fence [lindex [[$fence_group($group) getRegion] getBoundaries] 0]
+    set pin [$bterm getBBox]
+    set x [expr {$group eq "waveform_stage_one" ? [$fence xMin] : [$fence xMax] - [[$inst getMaster] getWidth]}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [[$inst getMaster] getHeight] / 2}]
+    $inst setLocation $x $y
     incr joined
   }
 }

@@ -69,6 +69,34 @@ The overflow left is the bus's vertical steps over the macros, where Metal4
 is blocked. The 226 congested gcells at the channel mouths are gone as well,
 since Metal5 over the macros now takes part of the channels' traffic.
 
+Detailed route on the new guides
+--------------------------------
+
+==========  =================  =================
+pass        first guides       new guides
+==========  =================  =================
+0           36,626             27,447
+1           10,865             8,433
+2           10,274             7,661
+3           3,228              1,273
+4           2,878              916
+5           2,757              830
+6 to 11     stopped            791, 779, 750, 739, 683, 483
+==========  =================  =================
+
+The router's report after the tenth pass puts 523 of the 683 violations on
+Metal5 over T1, near the east edge (x 3,100 to 3,300 um), as shorts between
+``wave_out_data`` nets at the places where one crosses the others. The output
+buffers stand in the stage-two fence in the placer's order, not in pin order,
+so the bus has to change tracks on its way across T1, where only Metal5 is
+free. On the west side the input pins feed the bus across T0 in pin order,
+and only 14 shorts were left there. The port buffers of both stages now stand
+at their pins' heights on the macro side of their fences, so that the bus
+crosses both macros in pin order and changes order only in the centre. That
+change was placed (variant ``waveorder``: WNS +0.058 ns, hold +0.105 ns,
+floorplan check 93 of 93, the 258 port buffers within 5.4 um of their pins'
+heights on average and 22.5 um at most) but not yet routed.
+
 First pass for sign-off
 -----------------------
 

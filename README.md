@@ -40,7 +40,7 @@ reached its end (see Status).
 | utilization | 52% of the core | 51.7% (65,288 cells, 1.024 mm2) at placement; outline sized for 52.0% | floorplan check in `make ci` at commit c7a69e4 |
 | aspect ratio | about 1.8 to 1 | 1.799 (core 3,297.6 x 1,833.3 um) | same |
 | global route | no overflow | total overflow 417 tracks in 363 gcells, all but one on the waveform bus's steps over T0 and T1 | variant `fence`, commit 4ce969d (runs/detailed_route.rst) |
-| detailed route | no violation | 2,757 after six passes on the guides of commit c92aa38, 2,687 of them the waveform bus over the macros; the run on the guides of commit 4ce969d was still going | variant `fence` (runs/detailed_route.rst) |
+| detailed route | no violation | 483 after twelve passes on the guides of commit 4ce969d, most of them the waveform bus over T1 (2,757 after six passes on the earlier guides); not ended | variant `fence` (runs/detailed_route.rst) |
 | clock-domain crossings | each listed with its scheme | pass, 13 items | `signoff --only crossings` on the placed database of commit bd0694e (runs/placed_checks.rst) |
 | gate-level bench | every run passes on the synthesized and final netlists | pass on the synthesized and placed netlists, 22 items | `signoff --only gatesim` on the placed database of commit bd0694e |
 | netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass | `signoff --only size,structure`, same database |
@@ -85,8 +85,10 @@ Open:
 - Detailed routing does not end clean yet. On the first guides it stalled at
   2,757 violations, nearly all of them the waveform bus over T0 and T1, where
   the global router had counted no Metal5. The global route now sees those
-  tracks (runs/detailed_route.rst), and the detailed route on it was still
-  running when this was written. So there is no clean routed database, no
+  tracks (runs/detailed_route.rst), and the detailed route on it was at 483
+  violations after twelve passes, most of them the bus changing order over
+  T1. The port buffers now stand in pin order, which was placed but not yet
+  routed. So there is no clean routed database, no
   hand-off view and no finished `make signoff` run.
 - A first pass for sign-off (variant `firstpass`, two router passes, 10,865
   violations left, no antenna repair) had reached fill and sign-off when this
