@@ -134,6 +134,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# FINISH
+# The spare cells' supply pins are tied after routing (finish.tcl).
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/finish.tcl
+
 # STAGE INPUTS
 # Rebuild a stage when one of its own scripts changes. A change of the outline
 # above needs 'make clean_floorplan' through ORFS first.
@@ -148,3 +152,4 @@ $(stage_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_guides.tcl $(FLOW_DIR)/chan
 $(stage_results)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(PROJECT_ROOT)/constraints/flow.sdc
 $(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl
 $(stage_results)/5_2_route.odb: $(FLOW_DIR)/decap.tcl
+$(stage_results)/6_1_fill.odb: $(FLOW_DIR)/finish.tcl

@@ -2,7 +2,14 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
+# The views are written without the SDC's port drivers: a driving cell on the
+# clock port would count in every arc of the timing model, and the chip's own
+# drivers count at the level above.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(FUNC_SDC_FILE)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set corner $::env(CORNERS)
 set views $::env(VIEWS_DIR)
