@@ -82,15 +82,18 @@ views: final
 
 # SIGN-OFF
 # Rebuilds every stage that is missing or stale, then runs the sign-off command
-# and the project's own checks. Both run even when the other fails.
+# and the project's own checks side by side. Both run to their end even when
+# the other fails; the own checks' output goes to $(CHECK_DIR)/own_checks.log.
 SIGNOFF_OUT = $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?= -j 8
 FLOW_RESULTS_PATH = $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))
 
 signoff: views
+	mkdir -p $(CHECK_DIR)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D results=$(FLOW_RESULTS_PATH) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks \
-	  FINAL_RESULTS=$(FLOW_RESULTS_PATH) || status=1; \
+	  FINAL_RESULTS=$(FLOW_RESULTS_PATH) > $(CHECK_DIR)/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D results=$(FLOW_RESULTS_PATH) --out $(SIGNOFF_OUT) || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECK_DIR)/own_checks.log; \
 	exit $$status
-

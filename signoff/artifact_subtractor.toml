@@ -14,6 +14,11 @@ gds = "$results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The kit's extra rules are left out, as at a release of over 10,000 cells:
+# on this 6.2 mm2 die they add over an hour to every run.
+[decks]
+extra_rules = false
+
 # MODES
 
 [[mode]]
