@@ -285,7 +285,8 @@ class Netlist:
 
 
 def is_buffer(master):
-    return re.match(r"sg13g2_buf_\d+$", master) is not None
+    """A buffer from A to X: the plain ones and the delay cells of hold repair."""
+    return re.match(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$", master) is not None
 
 
 def is_inverter(master):
