@@ -118,7 +118,14 @@ congested gcells off the waveform bus, against 16,798 before (the channel
 logic record in runs/). The waveform bus itself shows as overflow over T0 and
 T1, because the global router counts no Metal5 capacity over a macro while
 Metal5 is the top routing layer. Detailed routing decides both, and its result
-stands in the README.
+stands in the README. With Metal5 over the macros counted, the first sign-off
+run's detailed route left 92 of 849 violations off the waveform bus after five
+passes, and sign-off's LVS found 7 groups of shorts; the channels route, and
+the bus is what keeps R9 open (runs/detailed_route.rst, runs/first_signoff.rst).
+
+For R10 the routed design of the first sign-off run dropped 1.44% on VDD with
+the BIST run's activity (76.5 mW, typical corner), under the 1.6% limit, and
+0.58% at the workload's power in sign-off's own IR check.
 
 Second review
 -------------

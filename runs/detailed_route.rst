@@ -97,17 +97,57 @@ change was placed (variant ``waveorder``: WNS +0.058 ns, hold +0.105 ns,
 floorplan check 93 of 93, the 258 port buffers within 5.4 um of their pins'
 heights on average and 22.5 um at most) but not yet routed.
 
-First pass for sign-off
------------------------
+Detailed route on the pin-order buffers
+---------------------------------------
 
-To take a routed layout through sign-off in the same session, variant
-``firstpass`` copies the global route above and runs
+Variant ``waveorder`` (commit c44cc64, decap and fill as above) took the
+placement with the port buffers in pin order through the clock tree (flow
+SDC: setup +0.01 ns, hold +0.05 ns) and global routing (total overflow 439
+tracks, none off the waveform bus). The detailed router on 8 threads:
 
-    make signoff FLOW_VARIANT=firstpass FLOW_THREADS=6 DETAILED_ROUTE_END_ITERATION=1 \
-      SKIP_ANTENNA_REPAIR_POST_DRT=1 SIGNOFF_OUT=build/signoff/firstpass \
-      CHECK_DIR=build/checks_firstpass SIGNOFF_FLAGS="-j 8 --record"
+====  ==========  ==============
+pass  violations  pass time (min)
+====  ==========  ==============
+0     27,263      24.7
+1     8,576       27.0
+2     7,730       17.4
+3     1,389       13.1
+4     930         2.5
+5     849         1.4
+6     827         1.2
+7     804         1.3
+8     765         2.4
+9     755         3.7
+====  ==========  ==============
 
-which stops the router after its first two passes (10,865 violations left)
-and skips antenna repair.
-Its layout is known to be dirty. It serves to see every other check of
-sign-off on a routed, filled and extracted design.
+The counts follow the earlier run on the same guides within a few percent,
+so buffers in pin order did not cure the bus. The router's report after the
+fifth pass puts 757 of the 849 violations on the waveform bus, 697 of them
+near the east edge (x 3,080 to 3,260 um, y 820 to 1,000 um): 604 on Metal5
+and 152 on Metal4, nearly all shorts between ``wave_out_data`` nets. A few
+nets of the bus (``wave_out_data[70]`` and ``[23]`` among them) step across
+their neighbours in non-preferred vertical Metal5 at x 3,111 to 3,116 um, 50
+to 200 um before their pins, where Metal4 belongs to the macro T1. The 128
+port buffers stand within 13 um of their pins' heights on the east side and
+22 um on the west after the repairs of the global-route stage, so the steps
+come from the router's choice of tracks, not from the order of the buffers.
+Off the bus, 92 violations were left, most of them Metal5 and Metal2 shorts.
+
+At the earlier run's pace the later passes take 6 to 17 minutes each with no
+sign of ending, so the run was stopped in its eleventh pass. The fix left
+for the bus is its own track plan: a Metal5 track for each bit from the
+buffer to the pin (pre-routing the bus, or guides written for it) so that no
+bit changes track over a macro.
+
+Sign-off run
+------------
+
+To reach a routed, filled and signed-off layout in one session, ``make
+signoff`` ran on the same variant with the router stopped after its fifth
+pass and no antenna repair:
+
+    make signoff FLOW_VARIANT=waveorder DETAILED_ROUTE_END_ITERATION=4 \
+      SKIP_ANTENNA_REPAIR_POST_DRT=1 SIGNOFF_OUT=build/signoff/waveorder \
+      CHECK_DIR=build/checks_waveorder SIGNOFF_FLAGS="-j 8 --record"
+
+Its results are in runs/first_signoff.rst.

@@ -162,3 +162,43 @@ violation count.
      - not run
      - 1.02 mm2
      - rtl_freeze.rst
+   * - global route with Metal5 over the macros counted, variant ``fence``
+     - 4ce969d
+     - detailed route, stopped in pass 14
+     - not read
+     - not read
+     - not read
+     - 417 tracks, one gcell off the waveform bus
+     - 483 after 12 passes
+     - not read
+     - detailed_route.rst
+   * - port buffers in pin order, variant ``waveorder``
+     - c44cc64
+     - detailed route, stopped in pass 11
+     - +0.01 (flow SDC, after the tree)
+     - not read
+     - +0.05
+     - 439 tracks, none off the waveform bus
+     - 755 after 10 passes
+     - not read
+     - detailed_route.rst
+   * - ``make ci`` on a clean clone
+     - b5b27ee
+     - placement repair
+     - +0.058
+     - 0.000
+     - +0.105
+     - not recorded
+     - not run
+     - 1.02 mm2
+     - this table
+   * - ``make signoff``, variant ``waveorder``, five router passes
+     - b5b27ee
+     - sign-off, SIGNOFF FAIL
+     - -2.033
+     - -314.6
+     - -0.088 in func, -2.526 in shift
+     - 439 tracks
+     - 930
+     - 1.147 mm2
+     - first_signoff.rst
