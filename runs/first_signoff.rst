@@ -1,7 +1,7 @@
 First sign-off run on a routed layout
 =====================================
 
-``make signoff`` ran to its end on variant ``waveorder`` at commit b5b27ee
+``make signoff`` ran on variant ``waveorder`` at commit b5b27ee
 (the flow scripts of commit c44cc64 through global routing, with the fill,
 finish, view and sign-off changes of commits 95d3492 and b5b27ee):
 
@@ -14,14 +14,17 @@ antenna repair ran (runs/detailed_route.rst). The run then wrote the final
 database, the filled GDS, the picture in runs/routed.png and the hand-off
 views (GDS, LEF, netlist, SPEF, SDC, and a Liberty view at the slow and the
 fast corner, each from a session with only its own corner loaded), and ran
-sign-off and the own checks side by side. From the start of detailed routing
-to the verdict it took about 3 hours 40 minutes.
+sign-off and the own checks side by side. Detailed routing started at 00:19
+and the last sign-off check but one ended at 03:30 (about 3 hours 10 minutes).
+Sign-off's routing check, which reads the layout tile by tile at about 20
+minutes a tile, was still running when this record was written, so the run
+had not printed its verdict.
 
 Sign-off
 --------
 
-The verdict was SIGNOFF FAIL; every check that failed stands in
-signoff/pending. Figures are sign-off's, from this run.
+Seven checks had failed, so the verdict cannot be a pass; every check that
+failed stands in signoff/pending. Figures are sign-off's, from this run.
 
 ===========  ======  ==========================================================
 check        result  figure
@@ -68,7 +71,8 @@ lvs          fail    9 of 10 items: 7 groups of shorted nets, all at places of
 drc          fail    3 of 8 items: 22 markers, M4.b 11, M4.e 4, M5.b 4 (the
                      waveform bus at the east edge), M2.b 1, and M2Fil.h in
                      two 800 um windows of the centre
-routing      see the README
+routing      not     still running at this record; the router's own count at
+             ended   its last pass was 930 violations
 ===========  ======  ==========================================================
 
 Causes, from the reports

@@ -23,8 +23,10 @@ lane and control logic in the centre, and the 128-bit waveform bus on Metal5
 across the middle pair of macros. The placed design is in runs/placed.png.
 
 **The block is not signed off.** RTL freeze is declared (runs/rtl_freeze.rst).
-One `make signoff` has run to its end on a routed, filled layout
-(runs/first_signoff.rst), with the verdict SIGNOFF FAIL. The detailed router
+One `make signoff` has run on a routed, filled layout through every stage,
+the views, the own checks and every sign-off check but the routing check,
+which was still running at this commit (runs/first_signoff.rst); seven
+checks had failed. The detailed router
 was stopped after five passes with 930 violations, most of them on the
 waveform bus, and timing was not repaired on the routed wires. Every miss is
 in signoff/pending.
@@ -92,8 +94,8 @@ Closed:
   (runs/channel_logic.rst).
 - The whole flow to a filled GDS and the hand-off views (GDS, LEF, netlist,
   SPEF, SDC and a Liberty view for each corner, written without port
-  drivers), and one `make signoff` run to its end with sign-off and every own
-  check (runs/first_signoff.rst). Fill takes under two minutes and meets the
+  drivers), and one `make signoff` run with sign-off and every own check
+  (runs/first_signoff.rst). Fill takes under two minutes and meets the
   global densities; decap fills 92.2% of the free row area.
 
 Open (each sign-off miss is in signoff/pending):
