@@ -15,16 +15,17 @@ database, the filled GDS, the picture in runs/routed.png and the hand-off
 views (GDS, LEF, netlist, SPEF, SDC, and a Liberty view at the slow and the
 fast corner, each from a session with only its own corner loaded), and ran
 sign-off and the own checks side by side. Detailed routing started at 00:19
-and the last sign-off check but one ended at 03:30 (about 3 hours 10 minutes).
-Sign-off's routing check, which reads the layout tile by tile at about 20
-minutes a tile, was still running when this record was written, so the run
-had not printed its verdict.
+and the verdict came at 04:17 (about 4 hours). Sign-off's routing check,
+which reads the layout tile by tile at about 20 minutes a tile, ended last.
 
 Sign-off
 --------
 
-Seven checks had failed, so the verdict cannot be a pass; every check that
-failed stands in signoff/pending. Figures are sign-off's, from this run.
+The verdict was SIGNOFF FAIL: 22 checks passed; antenna, drc, lvs, slack,
+clocks and electrical failed; routing was open (the only row in
+signoff/pending when the run started). Every failed check now stands in
+signoff/pending. Figures are sign-off's, from this run; runs/signoff.csv is
+the run's figures as ``signoff run --record`` wrote them.
 
 ===========  ======  ==========================================================
 check        result  figure
@@ -71,8 +72,9 @@ lvs          fail    9 of 10 items: 7 groups of shorted nets, all at places of
 drc          fail    3 of 8 items: 22 markers, M4.b 11, M4.e 4, M5.b 4 (the
                      waveform bus at the east edge), M2.b 1, and M2Fil.h in
                      two 800 um windows of the centre
-routing      not     still running at this record; the router's own count at
-             ended   its last pass was 930 violations
+routing      open    937 router markers (Metal5 shorts 707, Metal4 shorts 159,
+                     Metal2 shorts 30, spacing 39, one cut) and 661 shorts in
+                     the wire trace
 ===========  ======  ==========================================================
 
 Causes, from the reports

@@ -194,7 +194,7 @@ violation count.
      - this table
    * - ``make signoff``, variant ``waveorder``, five router passes
      - b5b27ee
-     - sign-off, seven checks failed, routing check still running
+     - sign-off, SIGNOFF FAIL
      - -2.033
      - -314.6
      - -0.088 in func, -2.526 in shift

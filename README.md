@@ -23,10 +23,8 @@ lane and control logic in the centre, and the 128-bit waveform bus on Metal5
 across the middle pair of macros. The placed design is in runs/placed.png.
 
 **The block is not signed off.** RTL freeze is declared (runs/rtl_freeze.rst).
-One `make signoff` has run on a routed, filled layout through every stage,
-the views, the own checks and every sign-off check but the routing check,
-which was still running at this commit (runs/first_signoff.rst); seven
-checks had failed. The detailed router
+One `make signoff` has run to its end on a routed, filled layout
+(runs/first_signoff.rst), with the verdict SIGNOFF FAIL. The detailed router
 was stopped after five passes with 930 violations, most of them on the
 waveform bus, and timing was not repaired on the routed wires. Every miss is
 in signoff/pending.
@@ -60,6 +58,7 @@ in signoff/pending.
 | decap | at least half of the free row area | 92.2% (212,822 decap cells, 2.63 mm2) | own check `decap_share`, same run |
 | static IR drop at the workload's power | 1.6% per rail | 0.58% on VDD, 0.50% on VSS, fed at the ten TopMetal1 pins of each rail | sign-off `ir`, same run |
 | DRC with density, after fill | no marker | 22 markers: 19 on the waveform bus, one M2.b, and M2Fil.h in two windows of the centre; global densities pass (missed, open) | sign-off `drc`, same run |
+| routed wires | no router marker, no short | 937 router markers and 661 shorts, most on the waveform bus (missed, open) | sign-off `routing`, same run |
 | LVS | clean | 7 groups of shorted nets at detailed-route violations; opens, ports and devices pass (missed, open) | sign-off `lvs`, same run |
 | antennas | none | 686 nets, no repair run (missed, open) | sign-off `antenna`, same run |
 | slew, load, fanout | within Liberty's limits | 89 slew and 90 load misses at slow; one clock buffer at fanout 16 (missed, open) | sign-off `electrical`, same run |
@@ -182,4 +181,4 @@ files.
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface and integration notes, review table |
-| `runs/` | table of runs and the records of runs that decided something |
+| `runs/` | table of runs and the records of runs that decided something; `signoff.csv` is written by `signoff run --record` |
