@@ -122,10 +122,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
-# With overflow left in, each incremental global route after a repair ran for
-# over 25 minutes. Timing is repaired on placement wires in the hook
-# ahead of global routing instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired on placement wires in the hook ahead of global routing
+# and again on the global routes. The incremental routes after each repair ran
+# for over 25 minutes while the waveform bus overflowed; the bus is now kept
+# out of global routing (global_route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
 # Antenna repair at global route reroutes its diodes' nets incrementally, which
 # ran for over 10 minutes on one thread past the overflow. Antennas are
 # repaired after detailed routing only.
@@ -150,6 +151,7 @@ $(stage_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_guides.tcl $(FLOW_DIR)/chan
   $(FLOW_DIR)/scan_stitch.tcl \
   $(FLOW_DIR)/spares.tcl
 $(stage_results)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(PROJECT_ROOT)/constraints/flow.sdc
-$(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl
+$(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl \
+  $(FLOW_DIR)/bus_guides.tcl
 $(stage_results)/5_2_route.odb: $(FLOW_DIR)/decap.tcl
 $(stage_results)/6_1_fill.odb: $(FLOW_DIR)/finish.tcl

@@ -134,3 +134,16 @@ foreach net [$block getNets] {
   incr cleared
 }
 utl::info FLW 973 "Took the non-default rule off $cleared clock nets"
+
+# WAVEFORM BUS
+# The bus gets its own guides after global routing (bus_guides.tcl). The global
+# router leaves special nets alone, so the bus is marked special until then
+# and neither overflows nor pushes other nets aside here, and the incremental
+# routes after the timing repairs of this stage find no overflow to work on.
+set bus_nets 0
+foreach bterm [$block getBTerms] {
+  if {![string match wave_* [$bterm getName]]} continue
+  [$bterm getNet] setSpecial
+  incr bus_nets
+}
+utl::info FLW 974 "Waveform bus: $bus_nets nets left out of global routing"

@@ -47,3 +47,6 @@ if {$top_guides} {
   utl::error FLW 983 "$top_guides global route guides on TopMetal1"
 }
 utl::info FLW 984 "No global route guide above $::env(MAX_ROUTING_LAYER)"
+
+# The waveform bus gets its own guides (bus_guides.tcl).
+source $::env(FLOW_DIR)/bus_guides.tcl
