@@ -133,6 +133,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+# The router stops after 20 passes at most, so that make signoff ends inside a
+# working day; what it leaves is counted by sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION ?= 20
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINISH
