@@ -127,11 +127,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
 # for over 25 minutes while the waveform bus overflowed; the bus is now kept
 # out of global routing (global_route.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
-# Antenna repair at global route reroutes its diodes' nets incrementally, which
-# ran for over 10 minutes on one thread past the overflow. Antennas are
-# repaired after detailed routing only.
-export SKIP_ANTENNA_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Antennas are repaired on the global routes, while the rows still have room
+# for diodes; its incremental routes ran for over 10 minutes each while the
+# waveform bus overflowed. After detailed routing every free site holds decap
+# or fill (decap.tcl), so no diode could go in there, and sign-off's antenna
+# check counts what is left.
+export SKIP_ANTENNA_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 # The router stops after 20 passes at most, so that make signoff ends inside a
 # working day; what it leaves is counted by sign-off's routing check.
@@ -153,7 +156,8 @@ $(stage_results)/3_5_place_dp.odb: $(FLOW_DIR)/place_repair.tcl
 $(stage_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_guides.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/after_global_place.tcl \
   $(FLOW_DIR)/scan_stitch.tcl \
   $(FLOW_DIR)/spares.tcl
-$(stage_results)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(PROJECT_ROOT)/constraints/flow.sdc
+$(stage_results)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl \
+  $(PROJECT_ROOT)/constraints/flow.sdc
 $(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl \
   $(FLOW_DIR)/bus_guides.tcl
 $(stage_results)/5_2_route.odb: $(FLOW_DIR)/decap.tcl

@@ -161,6 +161,15 @@ dict for {inst_name entry} $buffers {
 estimate_parasitics -placement
 utl::info FLW 962 "Hung [dict size $buffers] macros on the tree after $moved moves"
 
+# SHIFT MODE
+# The TAP and APB trees are brought level with the core tree under tck
+# (clock_balance.tcl), with scan_mode set as in shift mode. The shift
+# constraints themselves can't be read in this session: their port delays
+# count from other reference pins, which OpenSTA can't replace.
+set_case_analysis 1 [get_ports scan_mode]
+source $::env(FLOW_DIR)/clock_balance.tcl
+set_case_analysis 0 [get_ports scan_mode]
+
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 

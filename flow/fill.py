@@ -24,10 +24,14 @@ import numpy as np
 # out of the macros' blocked layers (Metal1 to Metal4), and Activ and GatPoly
 # fill keep out of every cell outline.
 METALS = [
-    # name, layer, fill sizes (width, height) from the largest, space between
-    # fill shapes, space to other metal (all um)
+    # name, layer, fill sizes (width, height and, for a shifted grid, the
+    # shift in steps) from the largest, space between fill shapes, space to
+    # other metal (all um)
     ("Metal1", 8, [(2.0, 5.0), (1.0, 2.0), (1.0, 1.0)], 0.5, 0.5),
-    ("Metal2", 10, [(5.0, 2.0), (2.0, 1.0), (1.0, 1.0)], 0.5, 0.5),
+    # Metal2 keeps only the rule's 0.42 um and takes a second pass of the
+    # smallest shape on a grid shifted by half a step: with 0.5 um it fell
+    # short of 25% (M2Fil.h) in two windows over the centre's logic.
+    ("Metal2", 10, [(5.0, 2.0), (2.0, 1.0), (1.0, 1.0), (1.0, 1.0, 0.5)], 0.42, 0.42),
     ("Metal3", 30, [(2.0, 5.0), (1.0, 2.0), (1.0, 1.0)], 0.5, 0.5),
     ("Metal4", 50, [(5.0, 2.0), (2.0, 1.0), (1.0, 1.0)], 0.5, 0.5),
     ("Metal5", 67, [(2.0, 5.0), (1.0, 2.0), (1.0, 1.0)], 0.5, 0.5),
@@ -186,9 +190,11 @@ def main():
         if name == "Metal1":
             keep_out.append(cell_keep_out)
         keep_out = np.vstack(keep_out)
-        for width, height in sizes:
+        for width, height, *shift in sizes:
             w, h, gap = micron(width), micron(height), micron(space_fill)
-            fill = grid_fill(inside, w, h, w + gap, h + gap, keep_out)
+            offset = int(round((shift[0] if shift else 0.0) * (w + gap)))
+            area = (inside[0] + offset, inside[1] + offset, inside[2], inside[3])
+            fill = grid_fill(area, w, h, w + gap, h + gap, keep_out)
             insert(layout, top, layer, fill, f"{name} {width:g} x {height:g} um")
             keep_out = np.vstack([keep_out, grown(fill, gap)])
 

@@ -1,3 +1,7 @@
+# Congestion reports of an earlier run would read as this run's overflow in
+# route_check.tcl, and the router writes them only when overflow is left.
+file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_post_*.rpt]
+
 # INCREMENTAL ROUTES
 # The flow's incremental routes after this hook pass neither -allow_congestion
 # nor an iteration count, so they stop on any overflow left (GRT-0116) or run
@@ -29,6 +33,30 @@ set_global_routing_layer_adjustment TopMetal1 1.0
 # columns alone broke the resource count (Metal3 at -1854% reduction), so the
 # layer's own value is lowered.
 set_global_routing_layer_adjustment Metal3 0.15
+
+# WAVEFORM INPUT DIODES
+# Each waveform input runs about 800 um on Metal5 from its pin across T0 to
+# the gate of its port buffer, far past the antenna ratio, and the bus is left
+# out of global routing, where the antenna repair works. Each input net gets a
+# diode beside its buffer instead; the placement legalization below puts it on
+# a free site.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode_master eq "NULL"} { utl::error FLW 975 "No sg13g2_antennanp in the libraries" }
+set wave_diodes 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match wave_in_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create [ord::get_db_block] $diode_master wave_in_diode_$wave_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {$x - 2 * [[ord::get_db_block] getDbUnitsPerMicron]}] $y
+    $diode setPlacementStatus PLACED
+    incr wave_diodes
+  }
+}
+utl::info FLW 976 "Waveform bus: $wave_diodes antenna diodes on its input nets"
 
 # CHANNEL MOUTHS
 # A net that reaches two or more macro channels gets a buffer at the mouth of

@@ -5,8 +5,11 @@
 set others [dict create]
 set gcells 0
 set reports [glob -nocomplain $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_post_*.rpt]
+# The router writes a congestion report only when overflow is left after its
+# iterations, so no report means no overflow; its log ends with the overflow
+# table either way.
 if {![llength $reports]} {
-  utl::error FLW 980 "No global route congestion report in $::env(REPORTS_DIR)"
+  utl::info FLW 980 "No global route congestion report in $::env(REPORTS_DIR): no overflow left"
 }
 foreach report $reports {
   set file [open $report]

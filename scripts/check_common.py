@@ -289,6 +289,11 @@ def is_buffer(master):
     return re.match(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$", master) is not None
 
 
+def is_diode(master):
+    """An antenna diode: a load that carries no signal."""
+    return re.match(r"sg13g2_antenna", master) is not None
+
+
 def is_inverter(master):
     return re.match(r"sg13g2_inv_\d+$", master) is not None
 

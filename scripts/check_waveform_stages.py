@@ -20,7 +20,7 @@ def follow(netlist, net, inverted):
     """Register inputs, ports and other loads that a net reaches through buffers and inverters.
 
     Scan loads (SCD, lockup latches, scan_out) are dropped, because the chains
-    join the stages in shift mode only.
+    join the stages in shift mode only, and so are antenna diodes.
     """
     ends = []
     for inst, pin in netlist.loads.get(net, []):
@@ -29,6 +29,8 @@ def follow(netlist, net, inverted):
                 ends.append(("port", pin, inverted))
             continue
         master = netlist.master(inst)
+        if common.is_diode(master):
+            continue
         if common.is_buffer(master) and pin == "A":
             ends += follow(netlist, netlist.pin(inst, "X"), inverted)
         elif common.is_inverter(master) and pin == "A":
