@@ -44,17 +44,35 @@ proc bus_guides {} {
     set net [$bterm getNet]
     # global_route.tcl kept the bus out of global routing as special nets.
     $net clearSpecial
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
-      utl::error FLW 990 "Waveform net [$net getName] joins [llength $iterms] cell pins, not one port buffer"
+    # One port buffer, and on an input an antenna diode (global_route.tcl).
+    set buffers {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend diodes $iterm
+      } else {
+        lappend buffers $iterm
+      }
     }
-    set iterm [lindex $iterms 0]
+    if {[llength $buffers] != 1 || [llength $diodes] > 1 || [llength [$net getBTerms]] != 1} {
+      utl::error FLW 990 "Waveform net [$net getName] joins [llength $buffers] cell pins and\
+        [llength $diodes] diodes, not one port buffer"
+    }
+    set iterm [lindex $buffers 0]
     set pin [$bterm getBBox]
     set cell [$iterm getBBox]
     set row_pin [cell_of $ys [expr {([$pin yMin] + [$pin yMax]) / 2}]]
     set row_cell [cell_of $ys [expr {([$cell yMin] + [$cell yMax]) / 2}]]
     set col_cell [cell_of $xs [expr {([$cell xMin] + [$cell xMax]) / 2}]]
     set col_pin [cell_of $xs [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    # The gcells of the buffer and its diode, for the via stack.
+    set cols [list $col_cell]
+    set rows [list $row_cell]
+    foreach diode $diodes {
+      set box [$diode getBBox]
+      lappend cols [cell_of $xs [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend rows [cell_of $ys [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
     # The step column and its neighbour towards the centre must both be off
     # the macros, or Metal4 is not there to step on.
     set col_near [expr {$col_pin < $col_cell ? $col_cell + 1 : $col_cell - 1}]
@@ -70,15 +88,20 @@ proc bus_guides {} {
     set col_low [expr {min($col_pin, $col_cell, $col_near)}]
     set col_high [expr {max($col_pin, $col_cell, $col_near)}]
     set step_low [expr {min($col_cell, $col_near)}]
-    set row_low [expr {min($row_pin, $row_cell)}]
-    set row_high [expr {max($row_pin, $row_cell)}]
+    set row_low [tcl::mathfunc::min $row_pin {*}$rows]
+    set row_high [tcl::mathfunc::max $row_pin {*}$rows]
+    set cells_low [tcl::mathfunc::min {*}$cols]
+    set cells_high [tcl::mathfunc::max {*}$cols]
+    set cells_bottom [tcl::mathfunc::min {*}$rows]
+    set cells_top [tcl::mathfunc::max {*}$rows]
 
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     set box_of [list apply {{xs ys c0 r0 c1 r1} {
       odb::new_Rect [lindex $xs $c0] [lindex $ys $r0] [lindex $xs [expr {$c1 + 1}]] [lindex $ys [expr {$r1 + 1}]]
     }}]
-    # Via stack from the buffer's pin up to Metal4 in the buffer's gcell.
-    set at_cell [{*}$box_of $xs $ys $col_cell $row_cell $col_cell $row_cell]
+    # Via stack from the buffer's pin, and the diode's, up to Metal4 in their
+    # gcells.
+    set at_cell [{*}$box_of $xs $ys $cells_low $cells_bottom $cells_high $cells_top]
     set guide [odb::dbGuide_create $net [dict get $layers Metal1] [dict get $layers Metal2] $at_cell 0]
     $guide setIsConnectedToTerm 1
     odb::dbGuide_create $net [dict get $layers Metal2] [dict get $layers Metal3] $at_cell 0
