@@ -18,6 +18,40 @@ proc escaped {name} {
   return [string map {\\ ""} $name]
 }
 
+# FANOUT
+# The tree builder leaves a root now and then with more than 8 branches (the
+# APB tree's drove 16), over the library's fanout limit of 8. Such a net's
+# loads are split, in order across the die, among new buffers of the same
+# cell, at most 8 to each, each placed at the middle of its loads.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y [escaped [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  }
+  if {[llength $loads] <= 8} continue
+  set cell [[[$driver getInst] getMaster] getName]
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+    insert_buffer -buffer_cell $cell -net [get_nets [escaped [$net getName]]] \
+      -load_pins [get_pins [lmap load $group {lindex $load 2}]] -location [list $x $y] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    incr split
+  }
+  utl::info FLW 963 "Split the [llength $loads] loads of clock net [$net getName] among $groups buffers"
+}
+estimate_parasitics -placement
+
 # TREE POINTS
 # Every buffer of the core tree above the clock gates, with its output net,
 # place and fanout.
