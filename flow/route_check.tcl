@@ -32,7 +32,7 @@ close $out
 if {[dict size $others]} {
   utl::warn FLW 981 "Global route overflow on [dict size $others] nets besides the waveform bus\
     in $gcells report entries"
-} else {
+} elseif {[llength $reports]} {
   utl::info FLW 982 "Global route overflow only on the waveform bus ([llength $reports] reports read)"
 }
 
