@@ -121,7 +121,13 @@ Metal5 is the top routing layer. Detailed routing decides both, and its result
 stands in the README. With Metal5 over the macros counted, the first sign-off
 run's detailed route left 92 of 849 violations off the waveform bus after five
 passes, and sign-off's LVS found 7 groups of shorts; the channels route, and
-the bus is what keeps R9 open (runs/detailed_route.rst, runs/first_signoff.rst).
+the bus kept R9 open (runs/detailed_route.rst, runs/first_signoff.rst). The bus
+now has its own track plan and stays out of global routing, which then ends
+with no overflow at all; the first ``make signoff`` from a clean checkout
+routed the whole design to one violation in 21 passes, a Metal2 short in the
+centre's logic, none on the bus or in the channels (runs/track_plan.rst,
+runs/release_run.rst). R9 stays open for that one short, until a run routes
+clean.
 
 For R10 the routed design of the first sign-off run dropped 1.44% on VDD with
 the BIST run's activity (76.5 mW, typical corner), under the 1.6% limit, and

@@ -202,3 +202,33 @@ violation count.
      - 930
      - 1.147 mm2
      - first_signoff.rst
+   * - waveform bus alone, the router's guides against one Metal5 row per bit
+     - 2acd64f
+     - detailed route of the 258 bus nets only
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 748 after 11 passes; 0 after 4
+     - not read
+     - track_plan.rst
+   * - ``make signoff`` from a clean checkout, variant ``base``
+     - 37f95c0
+     - sign-off (the routing check still running when recorded)
+     - -1.989
+     - -229
+     - -0.197 in func, -0.248 in shift
+     - 0
+     - 1 after 21 passes
+     - 1.153 mm2
+     - release_run.rst
+   * - Metal5 capacitance fitted to the extraction, variant ``rcfit``
+     - this record's commit
+     - global route, from the clean run's clock tree
+     - -0.503 (global-route estimate)
+     - -3.2
+     - +0.053
+     - 0
+     - not run
+     - not read
+     - rc_correlation.rst

@@ -16,57 +16,60 @@ eight scan chains.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of the first sign-off run (variant
-`waveorder`, commit b5b27ee): the two macro columns flush with the west and
-east edges, each bank's own logic in front of its pins in the channels, the
-lane and control logic in the centre, and the 128-bit waveform bus on Metal5
-across the middle pair of macros. The placed design is in runs/placed.png.
+The picture is the routed design of the first `make signoff` from a clean
+checkout (commit 37f95c0): the two macro columns flush with the west and east
+edges, each bank's own logic in front of its pins in the channels, the lane
+and control logic in the centre, and the 128-bit waveform bus on its own
+Metal5 tracks across the middle pair of macros. The placed design is in
+runs/placed.png.
 
 **The block is not signed off.** RTL freeze is declared (runs/rtl_freeze.rst).
-One `make signoff` has run to its end on a routed, filled layout
-(runs/first_signoff.rst), with the verdict SIGNOFF FAIL. The detailed router
-was stopped after five passes with 930 violations, most of them on the
-waveform bus, and timing was not repaired on the routed wires. Every miss is
-in signoff/pending.
+`make signoff` has run from a clean checkout through every stage to the
+filled GDS, the hand-off views, sign-off and the own checks
+(runs/release_run.rst). The router left one violation; setup after routing
+misses by 1.99 ns on long Metal5 nets whose capacitance the flow's estimate
+put at under half the extracted value (runs/rc_correlation.rst). Every own
+check passes. Every sign-off miss is in signoff/pending; the figures below
+name the run that gave them.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, placed, slow corner, func | WNS >= -0.42 ns (5% of 8.47 ns) | +0.058 ns, TNS 0, hold +0.105 ns, after setup repair at placement | `make ci` on a clean clone of commit b5b27ee |
-| core clock after the tree, flow SDC, both corners | sign-off after routing | +0.01 ns, hold +0.05 ns, before global routing | variant `waveorder`, commit c44cc64 |
-| core clock after routing, sign-off, slow corner | WNS >= 0 | -2.033 ns in func and bist, 564 endpoints, TNS -314.6 ns (missed, open) | `make signoff`, variant `waveorder`, commit b5b27ee (runs/first_signoff.rst) |
-| hold after routing, sign-off | >= 0 in every mode and corner | func -0.088 ns at slow, -0.086 ns at fast; shift -2.526 ns at slow (missed, open) | same |
+| core clock after the tree, flow SDC, both corners | sign-off after routing | +0.00 ns, hold +0.05 ns, before global routing; +0.001 ns and +0.051 ns after the repair on global routes | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
+| core clock after routing, sign-off, slow corner | WNS >= 0 | -1.989 ns in func and bist, 432 of 18,310 endpoints, 229 ns in all, worst from a capture bank's `return_valid` to the lane's capture reader; output setup -0.797 ns on `wave_out_data[70]` (13 ports) (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst); the flow's Metal5 capacitance is 2.3 times under the extraction (runs/rc_correlation.rst) |
+| hold after routing, sign-off | >= 0 in every mode and corner | func -0.197 ns at slow (1 endpoint, `scan_in[0]`); shift -0.248 ns at slow (16 endpoints), -0.134 ns at fast (34) (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | lane count | 1 to 3, nearest 32,000 cells as placed | 1 lane | runs/trial_synthesis.rst |
-| cells | about 32,000 at the lane count built | 69,014 in the final layout, fill and decap left out; 65,288 as placed (missed, open) | own check `utilization` in `make signoff`, commit b5b27ee |
+| cells | about 32,000 at the lane count built | 69,669 in the final layout, fill and decap left out; 65,288 as placed (missed, open) | own check `utilization`, clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | lane cycles per window, N x L / 64 | at most 160 | 129.1 (N = 8,265, L = 1) | bench `test=workload`, `make ci` at commit b5b27ee |
 | window interval W | at most 160 | 129 | bench `test=workload`, `make ci` at commit b5b27ee |
-| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 42.7 s | `make ci` on a clean clone of commit b5b27ee |
-| utilization | 52% of the core | 51.7% at placement, where the outline is sized for 52.0%; 53.73% in the final layout (1.147 mm2 of cells and the macros) | floorplan check in `make ci` at commit b5b27ee; own check `utilization` in `make signoff` at b5b27ee |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 51 s (over the 40 s that sign-off aims at, a note only) | `make ci` on a clean clone of commit f34bf8f |
+| utilization | 52% of the core | 51.7% at placement, where the outline is sized for 52.0%; 53.83% in the final layout (1.153 mm2 of cells and the macros) | floorplan check in `make ci` at commit f34bf8f; own check `utilization`, clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | aspect ratio | about 1.8 to 1 | 1.799 (core 3,297.6 x 1,833.3 um) | same |
-| global route | no overflow | total overflow 439 tracks, all on the waveform bus's steps over T0 and T1 (none off the bus) | variant `waveorder`, commit c44cc64 (runs/detailed_route.rst) |
-| detailed route | no violation | 930 after five passes (stopped for sign-off); 755 after ten passes in a run stopped in its eleventh; most on the waveform bus near the east edge (missed, open) | variant `waveorder` (runs/detailed_route.rst) |
-| clock-domain crossings | each listed with its scheme | pass, 13 items | `make signoff`, commit b5b27ee |
-| gate-level bench | every run passes on the synthesized and final netlists | pass, 22 items | `make signoff`, commit b5b27ee |
-| netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass | `make signoff`, commit b5b27ee |
-| constraints | sdc, constrained and exceptions in three modes | pass; and in the full run | `signoff --early` in `make ci` at commit b5b27ee; `make signoff` at b5b27ee |
-| spare groups | every cell within 150 um of one | 139.7 um, 122 groups | own check `spare_distance` in `make signoff`, commit b5b27ee |
+| global route | no overflow | total overflow 0 on every layer, the waveform bus on its own track plan outside global routing | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) (runs/track_plan.rst) |
+| detailed route | no violation | 1 after 21 passes (the flow's bound), a Metal2 short in the centre's logic; none on the waveform bus (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
+| clock-domain crossings | each listed with its scheme | pass, 13 items | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
+| gate-level bench | every run passes on the synthesized and final netlists | pass, 22 items | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
+| netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
+| constraints | sdc, constrained and exceptions in three modes | pass | `signoff --early` in `make ci` at commit f34bf8f; clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
+| spare groups | every cell within 150 um of one | 139.7 um, 122 groups | own check `spare_distance`, clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | waveform stages | exactly two registers port to port | 2 on all 129 bits of the final netlist | own check `waveform_stages`, same run |
 | memory BIST on the netlist | all 14 macros pass | pass on the final netlist (status 0x4000) | own check `bist_netlist`, same run |
 | static IR drop, BIST activity | 1.6% per rail | 1.44% on VDD at 76.5 mW (extracted wires, typical corner) | own check `ir_drop_bist`, same run |
 | reset, no unknown control output | none unknown after reset | pass | own check `reset_x`, same run |
-| decap | at least half of the free row area | 92.2% (212,822 decap cells, 2.63 mm2) | own check `decap_share`, same run |
+| decap | at least half of the free row area | 92.0% (212,321 decap cells, 2.62 mm2) | own check `decap_share`, same run |
 | static IR drop at the workload's power | 1.6% per rail | 0.58% on VDD, 0.50% on VSS, fed at the ten TopMetal1 pins of each rail | sign-off `ir`, same run |
 | DRC with density, after fill | no marker | 22 markers: 19 on the waveform bus, one M2.b, and M2Fil.h in two windows of the centre; global densities pass (missed, open) | sign-off `drc`, same run |
-| routed wires | no router marker, no short | 937 router markers and 661 shorts, most on the waveform bus (missed, open) | sign-off `routing`, same run |
-| LVS | clean | 7 groups of shorted nets at detailed-route violations; opens, ports and devices pass (missed, open) | sign-off `lvs`, same run |
-| antennas | none | 686 nets, no repair run (missed, open) | sign-off `antenna`, same run |
-| slew, load, fanout | within Liberty's limits | 89 slew and 90 load misses at slow; one clock buffer at fanout 16 (missed, open) | sign-off `electrical`, same run |
-| clocks | port skew within 1.2 ns | tck in shift mode 2.667 ns at slow (missed, open) | sign-off `clocks`, same run |
+| routed wires | no router marker, no short | sign-off's routing check had not ended when this was written; the router's own count was 1 (open) | sign-off `routing`, same run |
+| LVS | clean | 1 short, VSS with `net26234`, at the router's one violation; opens, ports and devices pass (missed, open) | sign-off `lvs`, same run |
+| antennas | none | 102 nets after the repair on the global routes (686 with no repair) (missed, open) | sign-off `antenna`, same run |
+| slew, load, fanout | within Liberty's limits | 92 slew and 83 load misses at slow (worst 3.108 ns for 2.507, 445 fF for 300), on the long Metal5 wires that the flow's estimate undercounts; one more item in the run's report (missed, open) | sign-off `electrical`, same run |
+| clocks | registers on port paths within 3% of the period (1.2 ns for tck) of the mean, tree built, clock slew | pass in every mode and corner after the shift-mode balance (tck in shift mode was 2.667 ns off in the first sign-off run) | sign-off `clocks`, same run |
 | TopMetal2 spacing (TM2.bR) | no pair closer than 5 um over 50 um | 0 pairs | own check `topmetal2_spacing`, same run |
 | clock-pin slew | where the SDC sets a clock-path transition | none is set, so nothing to judge | own check `clock_slew`, same run |
-| scan chains | eight, balanced within 5% | 972 to 979 flops, 7,825 of 8,013 scan flops (the rest are TAP and spare flops) | floorplan check in `make ci` at commit b5b27ee |
-| scan shift through eight chains | every chain shifts | in `make signoff` the check could not run (its tracer stopped at a hold delay cell); after the fix of commit dca3257, pass on the same final netlist, 972 to 979 flops a chain | own check `scan_shift` (runs/first_signoff.rst) |
+| scan chains | eight, balanced within 5% | 972 to 979 flops, 7,825 of 8,013 scan flops (the rest are TAP and spare flops) | floorplan check in `make ci` at commit f34bf8f |
+| scan shift through eight chains | every chain shifts | pass, 972 to 979 flops a chain, spread 0.72% | own check `scan_shift`, same run |
 
 Every own check was seen to fail on a bad input (runs/own_check_failures.rst).
 
@@ -88,39 +91,52 @@ Closed:
   eight channel-aware chains, spare groups, channel logic in front of its
   macros and timing repair, held to the floorplan and scan targets by
   `scripts/check_floorplan.py` in CI.
-- Clock tree with the macro clock pins hung ahead of the register tree, and a
+- Clock tree with the macro clock pins hung ahead of the register tree, a
   global route that no longer overflows at the channel mouths
-  (runs/channel_logic.rst).
+  (runs/channel_logic.rst), no clock net over the fanout limit of 8, and the
+  TAP and APB trees level with the core tree in shift mode (sign-off `clocks`
+  passes in every mode and corner).
+- The waveform bus on its own Metal5 track plan, outside global routing: the
+  global route has no overflow, and the bus routes clean
+  (runs/track_plan.rst).
+- Timing and antennas repaired on the global routes; the waveform inputs
+  carry a diode each.
 - The whole flow to a filled GDS and the hand-off views (GDS, LEF, netlist,
   SPEF, SDC and a Liberty view for each corner, written without port
-  drivers), and one `make signoff` run with sign-off and every own check
-  (runs/first_signoff.rst). Fill takes under two minutes and meets the
-  global densities; decap fills 92.2% of the free row area.
+  drivers), run by `make signoff` from a clean checkout with sign-off and
+  every own check (runs/release_run.rst). Fill takes about a minute and
+  meets the global densities; decap fills 92.0% of the free row area.
 
 Open (each sign-off miss is in signoff/pending):
 
-- Detailed routing does not end clean. The waveform bus steps across its own
-  bits in non-preferred Metal5 near the east edge, over T1, where Metal4 is
-  the macro's. Buffers in pin order did not change that
-  (runs/detailed_route.rst). The bus needs its own track plan. For the
-  sign-off run the router stopped after five passes, with 930 violations,
-  and the antenna repair was skipped (686 nets).
-- Timing was repaired on placement estimates only. On the routed wires setup
-  misses by 2.03 ns at slow, and 89 slew and 90 load limits are broken. A
-  repair stage on the routed, extracted design (an ECO run before fill) is the
-  next step.
-- In shift mode the TAP and APB trees reach their registers about 2.7 ns before
-  the core tree on tck: hold misses by up to 2.53 ns and tck's port skew is
-  2.67 ns against 1.2 ns. The tree needs balancing in shift mode.
-- The APB tree's root drives 16 leaf buffers, over the fanout limit of 8.
-- Metal2 coverage is under 25% in two 800 um windows of the centre (M2Fil.h).
-- Review finding R9 stays open until detailed routing ends clean; off the
-  waveform bus only 92 violations were left after five passes.
+- Setup after routing misses by 1.989 ns at slow (432 endpoints) and the
+  waveform outputs by 0.797 ns; 92 slew and 83 load limits are broken. The
+  platform's Metal5 capacitance is 2.3 times under sign-off's extraction on
+  this design, so on the worst path's long nets the repairs saw 40 to 60% of
+  the extracted load. With the fitted value (now in global_route.tcl, run
+  through global routing only) the repair on the global routes ends at
+  -0.503 ns with nine endpoints left, the worst in the lane's capture reader,
+  whose inputs come from the capture banks over about 1.4 mm
+  (runs/rc_correlation.rst). Those paths need
+  a register stage or a shorter path, and a repair after routing on the
+  extracted design is still to be built.
+- Hold after routing misses by up to 0.197 ns in func and 0.248 ns in shift
+  mode, at input ports (`scan_in[0]` the worst): the flow repairs hold in its
+  own constraints only, on estimated wires.
+- The router left one Metal2 short in the centre's logic after its 21 passes,
+  which LVS reports as VSS shorted to `net26234`; review finding R9 stays open
+  until a run routes clean.
+- 102 nets break an antenna rule after the repair on the global routes. After
+  detailed routing every free site holds decap or fill, so no repair runs
+  there.
+- Sign-off counts fanout limits that the flow's constraints do not set
+  (`set_max_fanout`), so the repairs leave buffers over a fanout of 8.
 - The cell count is about twice the plan's estimate at the lane count built
   (runs/trial_synthesis.rst, runs/rtl_freeze.rst).
-- Register clock skew is about 0.7 ns at the slow corner, from balancing the
+- Register clock skew is 0.667 ns at the slow corner, from balancing the
   gated lane tree against the free one, and the macros' lead over their own
-  read registers is 0.23 to 0.62 ns against the plan's 0.3 to 0.5 ns.
+  read registers is 0.433 to 0.623 ns at slow against the plan's 0.3 to
+  0.5 ns (the clean run's clock-tree report).
 - Four mutants survive because the ports cannot reach them: the BIST compare
   of one bank, which only a faulty memory trips, and three template
   write-back stalls, which one lane never meets. A template parity error
