@@ -223,7 +223,7 @@ violation count.
      - 1.153 mm2
      - release_run.rst
    * - Metal5 capacitance fitted to the extraction, variant ``rcfit``
-     - this record's commit
+     - bd1e6d4
      - global route, from the clean run's clock tree
      - -0.503 (global-route estimate)
      - -3.2
