@@ -132,7 +132,11 @@ electrical   open    92 pins over their slew limit at slow (worst
                      ``u_waveform_pipe.stage_one_data[59]``, 445 fF for 300),
                      42 at typical and 20 at fast, and one more item in the
                      run's report
-routing      running
+routing      running at its second tile size when recorded: the first size
+                     found 23 and 11 markers in its two halves, the second 15
+                     in its first half, all one-net Metal2 spacing markers on
+                     columns that move with the tile size (x = 1,290.6 um,
+                     then 1,068.9 um); the router's own count is 1
 ===========  ======  ==========================================================
 
 "open" is sign-off's word for a miss that stands in signoff/pending; the
