@@ -134,7 +134,7 @@ electrical   open    92 pins over their slew limit at slow (worst
                      run's report
 routing      running at its second tile size when recorded: the first size
                      found 23 and 11 markers in its two halves, the second 15
-                     in its first half, all one-net Metal2 spacing markers on
+                     in its first half, all one-net spacing markers (Metal2, a few on Metal3) on
                      columns that move with the tile size (x = 1,290.6 um,
                      then 1,068.9 um); the router's own count is 1
 ===========  ======  ==========================================================
