@@ -140,6 +140,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 # working day; what it leaves is counted by sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION ?= 20
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Timing, slew, load, fanout and antennas are repaired once more on the
+# extracted routes in the fill-cell step, ahead of the plain fill (eco.tcl).
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_SETUP_MARGIN ?= 0.05
+export ECO_HOLD_MARGIN ?= 0.1
 
 # FINISH
 # The spare cells' supply pins are tied after routing (finish.tcl).
@@ -161,4 +166,5 @@ $(stage_results)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(
 $(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl \
   $(FLOW_DIR)/bus_guides.tcl
 $(stage_results)/5_2_route.odb: $(FLOW_DIR)/decap.tcl
+$(stage_results)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/decap.tcl
 $(stage_results)/6_1_fill.odb: $(FLOW_DIR)/finish.tcl

@@ -1,0 +1,266 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Runs in the fill-cell step, ahead of the plain fill, on the detailed routes.
+# Timing was repaired up to global routing on estimated wires, whose Metal5
+# load was under the extraction's. This stage reads the extracted wires of the
+# routed design, repairs slew, load, fanout, setup and hold on them, places the
+# new and resized cells, routes what changed, repairs antennas while the rows
+# still have room for diodes, puts the decap back and routes once more.
+# Figures go to REPORTS_DIR/5_3_eco.txt.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_dir $::env(RESULTS_DIR)/eco
+file mkdir $eco_dir
+set ::eco_report [open $::env(REPORTS_DIR)/5_3_eco.txt w]
+proc eco_figure {name value} {
+  puts $::eco_report "$name $value"
+  flush $::eco_report
+  utl::info FLW 990 "ECO $name $value"
+}
+
+# EXTRACTION
+# The kit's extraction rules, at nominal RC, in a session of its own (see
+# eco_extract.tcl). As at sign-off, the slow corner takes 1.12 times the
+# extracted capacitance and the fast corner 0.88 times.
+set ::env(ECO_INPUT_ODB) $::env(RESULTS_DIR)/5_2_route.odb
+set ::env(ECO_RCX_RULES) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set ::env(ECO_SPEF) $eco_dir/nominal.spef
+# A SPEF newer than the routed database is that database's and is read again.
+if {![file exists $::env(ECO_SPEF)] || [file mtime $::env(ECO_SPEF)] < [file mtime $::env(ECO_INPUT_ODB)]} {
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_DIR)/eco_extract.tcl \
+    >& $::env(LOG_DIR)/5_3_eco_extract.log
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set in [open $::env(ECO_SPEF)]
+  set out [open $eco_dir/$corner.spef w]
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+      set line "*C_UNIT $scale PF"
+      set scaled 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$scaled} { utl::error FLW 991 "No '*C_UNIT 1 PF' line in $::env(ECO_SPEF)" }
+}
+
+# CONSTRAINTS
+# The step loads the flow SDC as written after the tree, with port delays
+# against each corner's mean clock arrival; the clocks are propagated here.
+# Sign-off holds the library's fanout limit of 8, which the flow SDC sets too.
+set_propagated_clock [all_clocks]
+set_max_fanout 8 [current_design]
+
+# THE WAVEFORM BUS
+# The bus runs on its own Metal5 track plan (bus_guides.tcl). Its nets are
+# marked special and untouchable, which keeps them out of the global router
+# and gets them no buffers; their port buffers may still be resized. The
+# track plan's guides are written again before detailed routing, from where
+# the port buffers then stand.
+set ::bus_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match wave_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  $net setSpecial
+  $net setDoNotTouch 1
+  lappend ::bus_nets $net
+}
+
+# Decap and fill are taken out, so that the new cells find room.
+remove_fillers
+read_spef -corner slow $eco_dir/slow.spef
+read_spef -corner fast $eco_dir/fast.spef
+
+# STA's own fanout count crashes in this session (signal 11 in
+# CheckFanouts), so nets over the limit are counted from the database, antenna
+# diodes aside. The spare groups' tie nets hold constants and are not counted.
+proc fanout_violations {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr loads }
+    }
+    incr loads [llength [lsearch -all -inline -not [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT]]
+    if {$loads > 8} { incr count }
+  }
+  return $count
+}
+proc eco_timing {stage} {
+  eco_figure ${stage}_setup_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  eco_figure ${stage}_hold_ns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]
+  eco_figure ${stage}_tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+  eco_figure ${stage}_slew_violations [sta::max_slew_violation_count]
+  eco_figure ${stage}_cap_violations [sta::max_capacitance_violation_count]
+  eco_figure ${stage}_fanout_violations [fanout_violations]
+}
+eco_timing before
+
+# What each net connects to, and where, before the repairs.
+proc net_shape {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+set shapes [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set shapes [$net getName] [net_shape $net]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# The incremental global router keeps the routes of the nets that stay and
+# routes the ones that change.
+global_route -start_incremental -allow_congestion
+repair_design_helper
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_timing repaired
+
+# PLACEMENT
+# Only new and resized cells move: every other placed cell is locked while
+# the new ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+eco_figure new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $shapes $name] && [dict get $shapes $name] eq [net_shape $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+eco_figure changed_nets $changed
+global_route -end_incremental -allow_congestion
+foreach net $::bus_nets { $net setDoNotTouch 0 }
+source $::env(FLOW_DIR)/bus_guides.tcl
+
+# DETAILED ROUTE
+proc eco_route {pass} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc_$pass.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set violations 0
+  if {[file exists $::env(REPORTS_DIR)/5_3_eco_drc_$pass.rpt]} {
+    set file [open $::env(REPORTS_DIR)/5_3_eco_drc_$pass.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  eco_figure route_${pass}_violations $violations
+}
+eco_route 1
+
+# SHORTS WITH THE GRID
+# A cell pin that the router can reach only through the grid's via stack at a
+# rail leaves a short with the supply that no further pass removes. Each cell
+# of the signal net at such a short moves beside the stack, while the rows are
+# still free of decap, and its nets are routed again with the rest below.
+proc supply_shorts {report} {
+  set shorts {}
+  if {![file exists $report]} { return $shorts }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set number {(-?[0-9.]+)}
+  foreach {- type nets x_low y_low x_high y_high layer} [regexp -all -inline \
+      "violation type: (\\S+)\\s+srcs: (\[^\\n\]*)\\s+bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)" $text] {
+    if {$type ne "Short"} continue
+    set names [lmap source $nets {string range $source 4 end}]
+    set supply [lsearch -all -inline -regexp $names {^(VDD|VSS)$}]
+    set signal [lsearch -all -inline -not -regexp $names {^(VDD|VSS)$}]
+    if {[llength $supply] != 1 || [llength $signal] != 1} continue
+    lappend shorts [list [lindex $supply 0] [lindex $signal 0] $x_low $y_low $x_high $y_high $layer]
+  }
+  return $shorts
+}
+set moved {}
+set reach [expr {round(1.0 * $dbu)}]
+global_route -start_incremental -allow_congestion
+foreach short [supply_shorts $::env(REPORTS_DIR)/5_3_eco_drc_1.rpt] {
+  lassign $short supply signal x_low y_low x_high y_high layer
+  set marker [odb::new_Rect [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]]
+  # The supply's wires on the marker's layer, and its vias, at the marker.
+  set stack {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] ne $layer} continue
+      if {[$box xMax] < [$marker xMin] || [$box xMin] > [$marker xMax] || [$box yMax] < [$marker yMin] || [$box yMin] > [$marker yMax]} continue
+      set stack [list [$box xMin] [$box xMax]]
+    }
+  }
+  if {![llength $stack]} continue
+  lassign $stack stack_low stack_high
+  foreach iterm [[$block findNet $signal] getITerms] {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    if {[$box xMax] < [$marker xMin] - $reach || [$box xMin] > [$marker xMax] + $reach ||
+        [$box yMax] < [$marker yMin] - $reach || [$box yMin] > [$marker yMax] + $reach} continue
+    set width [expr {[$box xMax] - [$box xMin]}]
+    lassign [$inst getLocation] x y
+    set right [expr {$stack_high + $reach}]
+    set left [expr {$stack_low - $reach - $width}]
+    $inst setLocation [expr {abs($right - $x) < abs($x - $left) ? $right : $left}] $y
+    lappend moved $inst
+    utl::info FLW 994 "Moved [$inst getName] off the $supply stack at a $layer short with $signal"
+  }
+}
+if {[llength $moved]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+eco_figure moved_off_supply_stacks [llength $moved]
+
+# ANTENNAS
+# The rows are still free of decap here, so the diodes find sites.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_before.log]
+eco_figure antenna_nets_before $antenna_nets
+if {$antenna_nets} {
+  repair_antennas -iterations 1
+  check_placement -verbose
+}
+
+# DECAP
+source $::env(FLOW_DIR)/decap.tcl
+eco_route 2
+eco_figure antenna_nets_after [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_after.log]
+close $::eco_report
