@@ -54,6 +54,11 @@ switch $sdc_mode {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# FANOUT
+# The library's fanout limit of 8, which sign-off holds, is set here so that
+# every repair of the flow keeps to it.
+set_max_fanout 8 [current_design]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
