@@ -76,13 +76,22 @@ pairs), waveform_stages (2 on all 129 bits, with the input diodes in place;
 the check's earlier version counted a diode as logic on the path and failed,
 build/diodetest) and ir_drop_bist (below).
 
+The second sign-off run below ran them again, with the same figures.
+
 Sign-off
 --------
 
-Sign-off started at 08:51, with -j 8. When this record was written its
-routing check, which reads the layout in strips at three tile sizes (about
-40 minutes a size in the first sign-off run), was still running, so the run
-had no verdict yet; every other check had ended:
+Sign-off first started at 08:51, with -j 8. The session that ran it ended
+while its routing check was at the third of its three tile sizes, which
+stopped the run with no verdict. ``make signoff`` was then run again in the
+same checkout, with nothing changed. Every flow stage was up to date except
+the GDS merge, which the flow's makefile always redoes (its rule depends on a
+phony target), and the fill after it; the views were written again, and
+sign-off and the own checks ran in full, from 11:05 to 13:15. The routing
+check took 7,052 s of that.
+
+Verdict: **SIGNOFF FAIL** (22 passed; failed: drc, clocks, record; open:
+routing, antenna, lvs, slack, electrical).
 
 ===========  ======  ==========================================================
 check        result  figure
@@ -91,15 +100,15 @@ lock         pass
 design       pass    14 items
 size         pass
 structure    pass    one listed latch (the lockup latch)
-bench        pass    16 items; the runs took 45 s
+bench        pass    16 items; the runs took 39 s
 equiv        pass    6 items
 crossings    pass    13 items
 placement    pass
 parasitics   pass
 corners      pass
-coverage     pass
+coverage     pass    lines 98.7%, branches 95.5%
 grid         pass    7 items
-power        pass
+power        pass    85.4 mW on the workload
 macros       pass    7 items
 constrained  pass    26 items
 exceptions   pass
@@ -107,12 +116,18 @@ sdc          pass    31 items
 ir           pass    0.58% on VDD, 0.50% on VSS (limit 1.6%)
 gatesim      pass    22 items, synthesized and final netlists
 rtl          pass    6 items
-mutants      pass    the same four survivors
-clocks       pass    every item; the check failed only on its stale pending
-                     row (tck's port skew in shift mode, 2.667 ns in the first
-                     sign-off run), now removed
-drc          pass    every item, with density (M2Fil.h included); failed only
-                     on its stale pending row, now removed
+mutants      pass    96.7% and 85%, the same four survivors
+goals        pass    2 items
+clocks       fail    every item passes; the check failed only on its stale
+                     pending row at this commit (tck's port skew in shift
+                     mode, 2.667 ns in the first sign-off run), since removed
+drc          fail    every item passes, with density (M2Fil.h included); the
+                     check failed only on its stale pending row at this
+                     commit, since removed
+record       fail    17 of 19 items: excepted endpoints 6,902 against 6,890
+                     and hold slack -0.248 ns against -2.526 ns in
+                     runs/signoff.csv, which holds the first sign-off run's
+                     figures
 lvs          open    1 short: VSS with ``net26234``, at the router's one
                      violation; opens, ports and devices pass
 antenna      open    102 nets, e.g. ``mouth_net_28434541`` on Metal3 at
@@ -130,20 +145,20 @@ electrical   open    92 pins over their slew limit at slow (worst
                      ``_161337_/C``, 3.108 ns for 2.507), 83 over their load
                      limit at slow (worst the Q of
                      ``u_waveform_pipe.stage_one_data[59]``, 445 fF for 300),
-                     42 at typical and 20 at fast, and one more item in the
-                     run's report
-routing      running at its second tile size when recorded: the first size
-                     found 23 and 11 markers in its two halves, the second 15
-                     in its first half, all one-net spacing markers (Metal2, a few on Metal3) on
-                     columns that move with the tile size (x = 1,290.6 um,
-                     then 1,068.9 um); the router's own count is 1
+                     42 at typical and 20 at fast; fanout 26 on
+                     ``place30727``, 10 on a capture-writer select register
+                     and 9 on ``place26162``, for 8
+routing      open    1 Metal2 short, VSS with ``net26234`` at (2,121.1,
+                     1,175.6) um, the router's one violation; the one-net
+                     spacing markers that the checker's tiles had shown on
+                     columns moving with the tile size were not kept
 ===========  ======  ==========================================================
 
-"open" is sign-off's word for a miss that stands in signoff/pending; the
-rows of signoff/pending now carry this run's figures. Against the first
-sign-off run (runs/first_signoff.rst), clocks and drc now pass; LVS went from
-7 groups of shorts to 1, antennas from 686 nets to 102, and the router's
-violations from 930 to 1.
+"open" is sign-off's word for a miss that stands in signoff/pending. Every
+open item and the record's two figures now stand in signoff/pending with this
+run's figures. Against the first sign-off run (runs/first_signoff.rst),
+clocks and drc now pass; LVS went from 7 groups of shorts to 1, antennas from
+686 nets to 102, and the router's violations from 930 to 1.
 
 What the timing misses come from
 --------------------------------
