@@ -84,8 +84,10 @@ views: final
 # Rebuilds every stage that is missing or stale, then runs the sign-off command
 # and the project's own checks side by side. Both run to their end even when
 # the other fails; the own checks' output goes to $(CHECK_DIR)/own_checks.log.
+# The run writes its figures to runs/signoff.csv (--record), for the record
+# check of the next run to compare against once committed.
 SIGNOFF_OUT = $(BUILD)/signoff/full
-SIGNOFF_FLAGS ?= -j 8
+SIGNOFF_FLAGS ?= -j 8 --record
 FLOW_RESULTS_PATH = $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))
 
 signoff: views
