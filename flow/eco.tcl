@@ -67,7 +67,14 @@ foreach bterm [$block getBTerms] {
   lappend ::bus_nets $net
 }
 
-# Decap and fill are taken out, so that the new cells find room.
+# Decap and fill are taken out, so that the new cells find room. Where no
+# cell has come since, each goes back as it stood, clean with the wires that
+# were routed around it.
+set spacers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  lappend spacers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 remove_fillers
 read_spef -corner slow $eco_dir/slow.spef
 read_spef -corner fast $eco_dir/fast.spef
@@ -116,69 +123,17 @@ foreach net [$block getNets] {
   dict set shapes [$net getName] [net_shape $net]
 }
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
-
-# REPAIR
-# The incremental global router keeps the routes of the nets that stay and
-# routes the ones that change.
-global_route -start_incremental -allow_congestion
-repair_design_helper
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-eco_timing repaired
-
-# PLACEMENT
-# Only new and resized cells move: every other placed cell is locked while
-# the new ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-eco_figure new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
-
-# Nets whose pins changed or moved lose their wires and are routed again.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $shapes $name] && [dict get $shapes $name] eq [net_shape $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-eco_figure changed_nets $changed
-global_route -end_incremental -allow_congestion
-foreach net $::bus_nets { $net setDoNotTouch 0 }
-source $::env(FLOW_DIR)/bus_guides.tcl
-
-# DETAILED ROUTE
-proc eco_route {pass} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc_$pass.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  set violations 0
-  if {[file exists $::env(REPORTS_DIR)/5_3_eco_drc_$pass.rpt]} {
-    set file [open $::env(REPORTS_DIR)/5_3_eco_drc_$pass.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-  }
-  eco_figure route_${pass}_violations $violations
-}
-eco_route 1
 
 # SHORTS WITH THE GRID
 # A cell pin that the router can reach only through the grid's via stack at a
-# rail leaves a short with the supply that no further pass removes. Each cell
-# of the signal net at such a short moves beside the stack, while the rows are
-# still free of decap, and its nets are routed again with the rest below.
+# rail leaves a short with the supply that no further pass removes. The route
+# step's last report names them; each cell of the signal net at such a short
+# moves beside the stack, and its nets are routed again with the rest.
 proc supply_shorts {report} {
   set shorts {}
   if {![file exists $report]} { return $shorts }
@@ -197,61 +152,77 @@ proc supply_shorts {report} {
   }
   return $shorts
 }
-set moved {}
-set reach [expr {round(1.0 * $dbu)}]
+proc move_off_stacks {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(1.0 * $dbu)}]
+  set moved {}
+  foreach short [supply_shorts $report] {
+    lassign $short supply signal x_low y_low x_high y_high layer
+    set marker [odb::new_Rect [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+      [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]]
+    # The supply's wires on the marker's layer, and its vias, at the marker.
+    set stack {}
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] ne $layer} continue
+        if {[$box xMax] < [$marker xMin] || [$box xMin] > [$marker xMax] ||
+            [$box yMax] < [$marker yMin] || [$box yMin] > [$marker yMax]} continue
+        set stack [list [$box xMin] [$box xMax]]
+      }
+    }
+    if {![llength $stack]} continue
+    lassign $stack stack_low stack_high
+    foreach iterm [[$block findNet $signal] getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      if {[$box xMax] < [$marker xMin] - $reach || [$box xMin] > [$marker xMax] + $reach ||
+          [$box yMax] < [$marker yMin] - $reach || [$box yMin] > [$marker yMax] + $reach} continue
+      set width [expr {[$box xMax] - [$box xMin]}]
+      lassign [$inst getLocation] x y
+      set right [expr {$stack_high + $reach}]
+      set left [expr {$stack_low - $reach - $width}]
+      $inst setLocation [expr {abs($right - $x) < abs($x - $left) ? $right : $left}] $y
+      lappend moved $inst
+      utl::info FLW 994 "Moved [$inst getName] off the $supply stack at a $layer short with $signal"
+    }
+  }
+  return [llength $moved]
+}
+
+# REPAIR
+# The incremental global router keeps the routes of the nets that stay and
+# routes the ones that change.
 global_route -start_incremental -allow_congestion
-foreach short [supply_shorts $::env(REPORTS_DIR)/5_3_eco_drc_1.rpt] {
-  lassign $short supply signal x_low y_low x_high y_high layer
-  set marker [odb::new_Rect [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
-    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]]
-  # The supply's wires on the marker's layer, and its vias, at the marker.
-  set stack {}
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] ne $layer} continue
-      if {[$box xMax] < [$marker xMin] || [$box xMin] > [$marker xMax] || [$box yMax] < [$marker yMin] || [$box yMin] > [$marker yMax]} continue
-      set stack [list [$box xMin] [$box xMax]]
-    }
-  }
-  if {![llength $stack]} continue
-  lassign $stack stack_low stack_high
-  foreach iterm [[$block findNet $signal] getITerms] {
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    if {[$box xMax] < [$marker xMin] - $reach || [$box xMin] > [$marker xMax] + $reach ||
-        [$box yMax] < [$marker yMin] - $reach || [$box yMin] > [$marker yMax] + $reach} continue
-    set width [expr {[$box xMax] - [$box xMin]}]
-    lassign [$inst getLocation] x y
-    set right [expr {$stack_high + $reach}]
-    set left [expr {$stack_low - $reach - $width}]
-    $inst setLocation [expr {abs($right - $x) < abs($x - $left) ? $right : $left}] $y
-    lappend moved $inst
-    utl::info FLW 994 "Moved [$inst getName] off the $supply stack at a $layer short with $signal"
-  }
+eco_figure moved_off_supply_stacks [move_off_stacks $::env(REPORTS_DIR)/5_route_drc.rpt]
+repair_design_helper
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_timing repaired
+
+# PLACEMENT
+# Only new, resized and moved cells move: every other placed cell is locked
+# while they are legalized.
+proc unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName] &&
+    [dict get $::places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
 }
-if {[llength $moved]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
+set ::masters $masters
+set ::places $places
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
-global_route -end_incremental -allow_congestion
-eco_figure moved_off_supply_stacks [llength $moved]
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+eco_figure new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
 
 # ANTENNAS
-# The rows are still free of decap here, so the diodes find sites.
+# Diodes go in on the detailed routes while the rows are free of decap.
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_before.log]
 eco_figure antenna_nets_before $antenna_nets
 if {$antenna_nets} {
@@ -260,7 +231,75 @@ if {$antenna_nets} {
 }
 
 # DECAP
+# The decap and fill that stood where no cell is new, resized or moved go back
+# in place, clean with the wires that were routed around them; decap.tcl fills
+# the gaps that are left.
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[unchanged $inst]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach spacer $spacers {
+  lassign $spacer name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set x_high [expr {$x + [$master getWidth]}]
+  set clear 1
+  if {[dict exists $taken $y]} {
+    foreach span [dict get $taken $y] {
+      lassign $span low high
+      if {$low < $x_high && $high > $x} { set clear 0; break }
+    }
+  }
+  if {!$clear} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+eco_figure spacers_restored "$restored of [llength $spacers]"
+# The detailed placer keeps the rows as it last read them, without the decap
+# put back, and would fill over it: it reads them again, every cell locked,
+# before decap.tcl fills the gaps.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 source $::env(FLOW_DIR)/decap.tcl
-eco_route 2
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $shapes $name] && [dict get $shapes $name] eq [net_shape $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+eco_figure changed_nets $changed
+global_route -end_incremental -allow_congestion
+foreach net $::bus_nets { $net setDoNotTouch 0 }
+source $::env(FLOW_DIR)/bus_guides.tcl
+
+# DETAILED ROUTE
+set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+eco_figure route_violations $violations
+eco_figure supply_shorts_after [llength [supply_shorts $drc_report]]
 eco_figure antenna_nets_after [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_after.log]
 close $::eco_report
