@@ -214,7 +214,7 @@ violation count.
      - track_plan.rst
    * - ``make signoff`` from a clean checkout, variant ``base``
      - 37f95c0
-     - sign-off (the routing check still running when recorded)
+     - sign-off, SIGNOFF FAIL (its sign-off step run a second time, after a session stop)
      - -1.989
      - -229
      - -0.197 in func, -0.248 in shift

@@ -24,13 +24,16 @@ Metal5 tracks across the middle pair of macros. The placed design is in
 runs/placed.png.
 
 **The block is not signed off.** RTL freeze is declared (runs/rtl_freeze.rst).
-`make signoff` has run from a clean checkout through every stage to the
-filled GDS, the hand-off views, sign-off and the own checks
-(runs/release_run.rst). The router left one violation; setup after routing
-misses by 1.99 ns on long Metal5 nets whose capacitance the flow's estimate
-put at under half the extracted value (runs/rc_correlation.rst). Every own
-check passes. Every sign-off miss is in signoff/pending; the figures below
-name the run that gave them.
+`make signoff` has run from a clean checkout of commit 37f95c0 through every
+stage to the filled GDS, the hand-off views, sign-off and the own checks
+(runs/release_run.rst). Its verdict is **SIGNOFF FAIL**: 22 checks pass;
+routing, lvs, antenna, slack and electrical miss and stand in
+signoff/pending; clocks and drc failed only on pending rows that were stale
+at that commit and have since been removed; record failed on figures of an
+older run. The router left one violation; setup after routing misses by
+1.99 ns on long Metal5 nets whose capacitance the flow's estimate put at
+under half the extracted value (runs/rc_correlation.rst). Every own check
+passes. The figures below name the run that gave them.
 
 ## Targets and results
 
@@ -60,11 +63,11 @@ name the run that gave them.
 | reset, no unknown control output | none unknown after reset | pass | own check `reset_x`, same run |
 | decap | at least half of the free row area | 92.0% (212,321 decap cells, 2.62 mm2) | own check `decap_share`, same run |
 | static IR drop at the workload's power | 1.6% per rail | 0.58% on VDD, 0.50% on VSS, fed at the ten TopMetal1 pins of each rail | sign-off `ir`, same run |
-| DRC with density, after fill | no marker | 22 markers: 19 on the waveform bus, one M2.b, and M2Fil.h in two windows of the centre; global densities pass (missed, open) | sign-off `drc`, same run |
-| routed wires | no router marker, no short | sign-off's routing check had not ended when this was written; the router's own count was 1 (open) | sign-off `routing`, same run |
+| DRC with density, after fill | no marker | none: every item passes, densities and M2Fil.h included (the check itself failed only on its stale pending row at that commit) | sign-off `drc`, same run |
+| routed wires | no router marker, no short | 1 Metal2 short, VSS with `net26234`, the router's one violation (missed, open) | sign-off `routing`, same run |
 | LVS | clean | 1 short, VSS with `net26234`, at the router's one violation; opens, ports and devices pass (missed, open) | sign-off `lvs`, same run |
 | antennas | none | 102 nets after the repair on the global routes (686 with no repair) (missed, open) | sign-off `antenna`, same run |
-| slew, load, fanout | within Liberty's limits | 92 slew and 83 load misses at slow (worst 3.108 ns for 2.507, 445 fF for 300), on the long Metal5 wires that the flow's estimate undercounts; one more item in the run's report (missed, open) | sign-off `electrical`, same run |
+| slew, load, fanout | within Liberty's limits | 92 slew and 83 load misses at slow (worst 3.108 ns for 2.507, 445 fF for 300), on the long Metal5 wires that the flow's estimate undercounts; fanout 26, 10 and 9 on three nets for 8 (missed, open) | sign-off `electrical`, same run |
 | clocks | registers on port paths within 3% of the period (1.2 ns for tck) of the mean, tree built, clock slew | pass in every mode and corner after the shift-mode balance (tck in shift mode was 2.667 ns off in the first sign-off run) | sign-off `clocks`, same run |
 | TopMetal2 spacing (TM2.bR) | no pair closer than 5 um over 50 um | 0 pairs | own check `topmetal2_spacing`, same run |
 | clock-pin slew | where the SDC sets a clock-path transition | none is set, so nothing to judge | own check `clock_slew`, same run |
