@@ -166,5 +166,6 @@ $(stage_results)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(
 $(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl \
   $(FLOW_DIR)/bus_guides.tcl
 $(stage_results)/5_2_route.odb: $(FLOW_DIR)/decap.tcl
-$(stage_results)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/decap.tcl
+$(stage_results)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_shift.tcl \
+  $(FLOW_DIR)/decap.tcl $(PROJECT_ROOT)/constraints/shift.sdc $(PROJECT_ROOT)/constraints/common.sdc
 $(stage_results)/6_1_fill.odb: $(FLOW_DIR)/finish.tcl

@@ -190,6 +190,32 @@ proc move_off_stacks {report} {
   return [llength $moved]
 }
 
+# SHIFT-MODE HOLD
+# eco_shift.tcl lists, from a session of its own, the endpoints of input
+# ports' paths that are under the hold margin in shift mode. Here each gets
+# the offset between its shift-mode slack and its slack in the flow SDC, so
+# that after the repairs below delay cells can take its flow-SDC slack to the
+# margin plus that offset.
+set ::env(ECO_SLOW_SPEF) $eco_dir/slow.spef
+set ::env(ECO_FAST_SPEF) $eco_dir/fast.spef
+set ::env(ECO_SHIFT_HOLD) $eco_dir/shift_hold.txt
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_DIR)/eco_shift.tcl \
+  >& $::env(LOG_DIR)/5_3_eco_shift.log
+proc pin_slack {pin what} {
+  set value [get_property [get_pins $pin] $what]
+  if {![string is double -strict $value]} { return 1e9 }
+  return $value
+}
+set shift_offsets [dict create]
+set file [open $::env(ECO_SHIFT_HOLD)]
+foreach line [split [read $file] \n] {
+  if {[llength $line] != 2} continue
+  lassign $line pin slack
+  dict set shift_offsets $pin [expr {$slack - [pin_slack $pin slack_min]}]
+}
+close $file
+eco_figure shift_hold_endpoints [dict size $shift_offsets]
+
 # REPAIR
 # The incremental global router keeps the routes of the nets that stay and
 # routes the ones that change.
@@ -198,6 +224,23 @@ eco_figure moved_off_supply_stacks [move_off_stacks $::env(REPORTS_DIR)/5_route_
 repair_design_helper
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Delay cells for shift-mode hold, one at a time while the flow-SDC slack is
+# short of its target, at most four a pin, and none where setup would keep
+# less than 1 ns.
+set shift_cells 0
+dict for {pin offset} $shift_offsets {
+  set target [expr {$::env(ECO_HOLD_MARGIN) - $offset}]
+  for {set n 0} {$n < 4} {incr n} {
+    if {[pin_slack $pin slack_min] >= $target || [pin_slack $pin slack_max] < 1.0} break
+    set load [get_pins $pin]
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $load] -load_pins $load \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_shift_hold_$shift_cells -net_name eco_shift_hold_net_$shift_cells
+    incr shift_cells
+  }
+}
+eco_figure shift_hold_cells $shift_cells
 eco_timing repaired
 
 # PLACEMENT
