@@ -232,3 +232,13 @@ violation count.
      - not run
      - not read
      - rc_correlation.rst
+   * - timing ECO on the clean run's routed database, ``flow/eco.tcl``
+     - fedff3e
+     - ECO route; sign-off of timing and antennas only
+     - -0.554
+     - -3.3
+     - +0.100 in the flow SDC; shift -0.026 at sign-off
+     - not read
+     - 0 after 7 passes
+     - not read
+     - eco_trial.rst

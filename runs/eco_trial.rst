@@ -1,0 +1,123 @@
+Timing ECO on the routed database: first trial
+==============================================
+
+The clean run of commit 37f95c0 (runs/release_run.rst) missed setup by
+1.989 ns after routing, with 92 slew and 83 load misses, hold misses at input
+ports in func and shift mode, 102 antenna nets and one Metal2 short with the
+grid. Every repair of the flow had run on estimated wires. ``flow/eco.tcl``
+now repairs on the extracted routes, in the fill-cell step of the flow, ahead
+of the plain fill:
+
+1. extraction of the routed database with the kit's OpenRCX rules and cut
+   resistances, in a session of its own (``flow/eco_extract.tcl``), scaled
+   to 1.12 and 0.88 times the capacitance for the slow and fast corners; the
+   SPEF equals the one that sign-off wrote for the same layout, byte for
+   byte but for the date line;
+2. decap and fill taken out, their places kept;
+3. cells moved off a supply via stack where the route step's report has a
+   short between the supply and a signal (the one short of the clean run);
+4. slew, load and fanout repair, setup repair with 0.05 ns and hold repair
+   with 0.1 ns of margin, in the flow SDC, on the extracted parasitics; the
+   waveform bus's nets are left as routed, their port buffers may be resized;
+5. legalization of the new, resized and moved cells only, every other cell
+   locked;
+6. antenna diodes on the detailed routes, while the rows are free;
+7. the old decap and fill put back wherever no cell has come since, and the
+   gaps filled again;
+8. the wires of every net whose pins changed or moved destroyed, an
+   incremental global route for them, the bus's track-plan guides written
+   again, and one detailed route.
+
+Run
+---
+
+The trial ran ``flow/eco.tcl`` of commit fedff3e on the clean run's routed
+database (its ``5_2_route.odb``, ``5_1_grt.sdc`` and the route step's report,
+copied into a scratch work folder), through the flow's own fill-cell step
+(``do-5_3_fillcell``), 8 threads, in 80 minutes, 69 of them in the detailed
+router. Figures of the stage (``5_3_eco.txt``):
+
+=============================  =================  =================
+figure                         before             after the repairs
+=============================  =================  =================
+setup, flow SDC, both corners  -1.989 ns          +0.051 ns
+hold, flow SDC, both corners   -0.201 ns          +0.100 ns
+total negative setup slack     -232.4 ns          0
+slew misses                    92                 9
+load misses                    83                 40
+=============================  =================  =================
+
+New cells 167 (116 buffers from the slew, load and fanout repair and 51 hold
+buffers),
+2 cells moved off the VSS stack, 426 diodes on 171 antenna nets, 249,041 of
+250,106 decap and fill cells put back in place and 1,166 fill cells in the
+gaps (211,943 decap cells in all, against 212,321), and 1,025 nets rerouted.
+
+Detailed route, 8 threads:
+
+====  ==========  ========
+pass  violations  time
+====  ==========  ========
+0     15,665      26 min
+1     1,465       22 min
+2     1,234       6 min
+3     15          5 min
+4     1           10 min
+5     1           0 min
+6     0           1 min
+====  ==========  ========
+
+The short with the grid is gone, and the router ends with no violation.
+OpenROAD's antenna check after the route finds 67 nets over their ratio.
+
+Sign-off on the trial
+---------------------
+
+``signoff run signoff/artifact_subtractor.toml --only timing,antenna`` on the
+trial's database (``-D stage=5_3_fillcell``), -j 8:
+
+===========  ================================  ================================
+check        clean run of 37f95c0              ECO trial
+===========  ================================  ================================
+setup        -1.989 ns at slow, 432 endpoints  -0.554 ns at slow, 22 endpoints,
+             (229 ns in all)                   3.3 ns in all; worst still a
+                                               capture bank's ``return_valid``
+                                               to the lane's capture reader
+output       -0.797 ns, 13 ports               -0.788 ns, 5 ports
+setup                                          (``wave_out_data[70]``)
+recovery     passes                            -0.224 ns at slow in func and
+                                               bist (4 endpoints), from the
+                                               core reset synchronizer to the
+                                               template port's registers;
+                                               -0.010 ns in shift (1)
+hold, func   -0.197 ns at slow                 passes
+hold, shift  -0.248 ns at slow (16), -0.134    -0.013 ns at slow (9), -0.026 ns
+             ns at fast (34)                   at fast (28), at the APB ports
+slew         92 pins at slow                   13 pins at slow
+load         83 pins at slow                   7 pins at slow, 1 at typical
+                                               and fast
+antenna      102 nets                          67 nets
+===========  ================================  ================================
+
+The routing, LVS and DRC checks were not run on the trial.
+
+What is left
+------------
+
+- The capture reader's inputs still cross about 1.4 mm from the capture banks
+  (runs/rc_correlation.rst): the repair's estimate of +0.051 ns fell to
+  -0.554 ns once the 1,025 changed nets had real routes.
+- ``wave_out_data[70]`` leaves its stage-two register through three
+  buffers of size 1 and 2, each driving 220 to 300 fF of long wire; the last
+  drives the bus net itself, which the ECO leaves as routed. The
+  stage-two registers do not stand next to their port buffers.
+- The reset network's recovery miss is new: the ECO rerouted part of it.
+- Shift-mode hold: commit cb70b01 adds delay cells at the ports that miss in
+  shift mode alone (``flow/eco_shift.tcl``, a session with the shift SDC).
+  On the clean run's database, before rerouting and with the new wires not
+  extracted, the endpoints under the 0.1 ns margin went from 120 (worst
+  -0.281 ns) to 3 (worst +0.061 ns), with 94 delay cells. This part has not
+  been through a route or sign-off.
+- 67 antenna nets remain, many on nets that the ECO rerouted after its
+  diodes had gone in.
+- The stage adds about 80 minutes to ``make signoff``.

@@ -42,6 +42,7 @@ passes. The figures below name the run that gave them.
 | core clock, placed, slow corner, func | WNS >= -0.42 ns (5% of 8.47 ns) | +0.058 ns, TNS 0, hold +0.105 ns, after setup repair at placement | `make ci` on a clean clone of commit b5b27ee |
 | core clock after the tree, flow SDC, both corners | sign-off after routing | +0.00 ns, hold +0.05 ns, before global routing; +0.001 ns and +0.051 ns after the repair on global routes | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | core clock after routing, sign-off, slow corner | WNS >= 0 | -1.989 ns in func and bist, 432 of 18,310 endpoints, 229 ns in all, worst from a capture bank's `return_valid` to the lane's capture reader; output setup -0.797 ns on `wave_out_data[70]` (13 ports) (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst); the flow's Metal5 capacitance is 2.3 times under the extraction (runs/rc_correlation.rst) |
+| core clock after the timing ECO, sign-off, slow corner (trial) | WNS >= 0 | -0.554 ns in func and bist, 22 endpoints, 3.3 ns in all; output setup -0.788 ns (5 ports); recovery -0.224 ns (4 endpoints); hold passes in func, shift -0.013 ns at slow and -0.026 ns at fast; 13 slew and 7 load misses at slow; 67 antenna nets (missed, open) | flow/eco.tcl of commit fedff3e on the clean run's routed database, `signoff --only timing,antenna` (runs/eco_trial.rst) |
 | hold after routing, sign-off | >= 0 in every mode and corner | func -0.197 ns at slow (1 endpoint, `scan_in[0]`); shift -0.248 ns at slow (16 endpoints), -0.134 ns at fast (34) (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | lane count | 1 to 3, nearest 32,000 cells as placed | 1 lane | runs/trial_synthesis.rst |
 | cells | about 32,000 at the lane count built | 69,669 in the final layout, fill and decap left out; 65,288 as placed (missed, open) | own check `utilization`, clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
@@ -107,33 +108,44 @@ Closed:
 - The whole flow to a filled GDS and the hand-off views (GDS, LEF, netlist,
   SPEF, SDC and a Liberty view for each corner, written without port
   drivers), run by `make signoff` from a clean checkout with sign-off and
-  every own check (runs/release_run.rst). Fill takes about a minute and
-  meets the global densities; decap fills 92.0% of the free row area.
+  every own check (runs/release_run.rst), to a verdict of SIGNOFF FAIL.
+  Fill takes about a minute and meets the global densities; decap fills
+  92.0% of the free row area.
+- A timing ECO on the extracted routes as a stage of the flow (flow/eco.tcl,
+  in the fill-cell step): repair of slew, load, fanout, setup and hold on
+  the extracted wires, shift-mode hold at the ports, cells off the grid's
+  via stacks, antenna diodes, the old decap put back, and one incremental
+  detailed route (trial in runs/eco_trial.rst).
 
 Open (each sign-off miss is in signoff/pending):
 
-- Setup after routing misses by 1.989 ns at slow (432 endpoints) and the
-  waveform outputs by 0.797 ns; 92 slew and 83 load limits are broken. The
-  platform's Metal5 capacitance is 2.3 times under sign-off's extraction on
-  this design, so on the worst path's long nets the repairs saw 40 to 60% of
-  the extracted load. With the fitted value (now in global_route.tcl, run
-  through global routing only) the repair on the global routes ends at
-  -0.503 ns with nine endpoints left, the worst in the lane's capture reader,
-  whose inputs come from the capture banks over about 1.4 mm
-  (runs/rc_correlation.rst). Those paths need
-  a register stage or a shorter path, and a repair after routing on the
-  extracted design is still to be built.
+- Setup after routing misses by 1.989 ns at slow (432 endpoints) in the
+  clean run, and the waveform outputs by 0.797 ns; 92 slew and 83 load limits
+  are broken. The platform's Metal5 capacitance is 2.3 times under sign-off's
+  extraction on this design (runs/rc_correlation.rst), and global_route.tcl
+  now uses the fitted value. The timing ECO on the extracted routes
+  (flow/eco.tcl), tried on the clean run's routed database, took setup to
+  -0.554 ns (22 endpoints), slew and load misses to 13 and 7, and added a
+  recovery miss of -0.224 ns on the core reset's network (runs/eco_trial.rst).
+  The worst paths are still the lane's capture reader, whose inputs come from
+  the capture banks over about 1.4 mm, and `wave_out_data[70]` (-0.788 ns),
+  whose stage-two register stands far from its port buffer. These need a
+  register stage or placement that keeps them short. No full run has
+  included the ECO yet.
 - Hold after routing misses by up to 0.197 ns in func and 0.248 ns in shift
-  mode, at input ports (`scan_in[0]` the worst): the flow repairs hold in its
-  own constraints only, on estimated wires.
-- The router left one Metal2 short in the centre's logic after its 21 passes,
-  which LVS reports as VSS shorted to `net26234`; review finding R9 stays open
-  until a run routes clean.
-- 102 nets break an antenna rule after the repair on the global routes. After
-  detailed routing every free site holds decap or fill, so no repair runs
-  there.
-- Sign-off counts fanout limits that the flow's constraints do not set
-  (`set_max_fanout`), so the repairs leave buffers over a fanout of 8.
+  mode in the clean run, at input ports. In the ECO trial func passes and
+  shift misses by 0.013 ns at slow and 0.026 ns at fast at the APB ports;
+  the shift-mode delay cells added since (flow/eco_shift.tcl) have been
+  through a timing check before rerouting only.
+- The router left one Metal2 short with VSS in the clean run. The ECO moves
+  the cells off the grid's via stack there, and the trial's route ended with
+  no violation; sign-off's routing and LVS checks have not yet read such a
+  layout, so review finding R9 stays open.
+- 102 nets break an antenna rule in the clean run. The ECO puts diodes in on
+  the detailed routes while the rows are still free of decap; 67 nets remain
+  in the trial, many on nets that it rerouted after the diodes went in.
+- The fanout limit of 8 is now in the SDC of every mode (the clean run had
+  three nets over it); no routed run has used it yet.
 - The cell count is about twice the plan's estimate at the lane count built
   (runs/trial_synthesis.rst, runs/rtl_freeze.rst).
 - Register clock skew is 0.667 ns at the slow corner, from balancing the
@@ -177,7 +189,7 @@ database and the floorplan and scan check, in about 20 minutes. Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow to each stage, under `build/flow` |
 | `make floorplan-check` | floorplan and scan targets on the placed database |
 | `make own-checks` | the project's own checks on the final database |
-| `make signoff` | the whole flow to the filled GDS, the views, sign-off and the own checks |
+| `make signoff` | the whole flow to the filled GDS, the views, sign-off and the own checks; sign-off records its figures in runs/signoff.csv. The clean run took about 3 h 20 min to the routed database and 2 h 10 min of sign-off; the ECO stage, added since, took 80 minutes in its trial |
 | `make signoff FLOW_VARIANT=waveorder DETAILED_ROUTE_END_ITERATION=4 SKIP_ANTENNA_REPAIR_POST_DRT=1` | the same with five passes of the detailed router and no antenna repair, as in runs/first_signoff.rst |
 
 `FLOW_VARIANT` names the flow's folders under `build/flow`, `FLOW_THREADS`
