@@ -2,10 +2,11 @@
 # Runs in the fill-cell step, ahead of the plain fill, on the detailed routes.
 # Timing was repaired up to global routing on estimated wires, whose Metal5
 # load was under the extraction's. This stage reads the extracted wires of the
-# routed design, repairs slew, load, fanout, setup and hold on them, places the
-# new and resized cells, routes what changed, repairs antennas while the rows
-# still have room for diodes, puts the decap back and routes once more.
-# Figures go to REPORTS_DIR/5_3_eco.txt.
+# routed design, moves cells off the grid's via stacks where the router left a
+# short, repairs slew, load, fanout, setup and hold on them (shift-mode hold at
+# the ports too), places the new, resized and moved cells, puts antenna diodes
+# in while the rows are free, puts the old decap back and routes what changed,
+# once. Figures go to REPORTS_DIR/5_3_eco.txt (runs/eco_trial.rst).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_dir $::env(RESULTS_DIR)/eco
