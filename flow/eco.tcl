@@ -223,7 +223,9 @@ eco_figure shift_hold_endpoints [dict size $shift_offsets]
 global_route -start_incremental -allow_congestion
 eco_figure moved_off_supply_stacks [move_off_stacks $::env(REPORTS_DIR)/5_route_drc.rpt]
 repair_design_helper
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Buffer removal is skipped: in the trial it took out the port buffers of two
+# scan inputs and six scan outputs, which sign-off requires.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # Delay cells for shift-mode hold, one at a time while the flow-SDC slack is
 # short of its target, at most four a pin, and none where setup would keep
