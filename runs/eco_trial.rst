@@ -99,7 +99,12 @@ load         83 pins at slow                   7 pins at slow, 1 at typical
 antenna      102 nets                          67 nets
 ===========  ================================  ================================
 
-The routing, LVS and DRC checks were not run on the trial.
+Corners, parasitics, clocks, constrained, exceptions and sdc pass. The
+electrical check also found 8 ports with no buffer between them and logic
+(``scan_in[5]``, ``scan_in[7]`` and six scan outputs): the setup repair had
+removed their port buffers. Commit 917ae6b turns buffer removal off in the
+ECO's setup repair; that change has not been run. The routing, LVS and DRC
+checks were not run on the trial.
 
 What is left
 ------------

@@ -42,7 +42,7 @@ passes. The figures below name the run that gave them.
 | core clock, placed, slow corner, func | WNS >= -0.42 ns (5% of 8.47 ns) | +0.058 ns, TNS 0, hold +0.105 ns, after setup repair at placement | `make ci` on a clean clone of commit b5b27ee |
 | core clock after the tree, flow SDC, both corners | sign-off after routing | +0.00 ns, hold +0.05 ns, before global routing; +0.001 ns and +0.051 ns after the repair on global routes | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | core clock after routing, sign-off, slow corner | WNS >= 0 | -1.989 ns in func and bist, 432 of 18,310 endpoints, 229 ns in all, worst from a capture bank's `return_valid` to the lane's capture reader; output setup -0.797 ns on `wave_out_data[70]` (13 ports) (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst); the flow's Metal5 capacitance is 2.3 times under the extraction (runs/rc_correlation.rst) |
-| core clock after the timing ECO, sign-off, slow corner (trial) | WNS >= 0 | -0.554 ns in func and bist, 22 endpoints, 3.3 ns in all; output setup -0.788 ns (5 ports); recovery -0.224 ns (4 endpoints); hold passes in func, shift -0.013 ns at slow and -0.026 ns at fast; 13 slew and 7 load misses at slow; 67 antenna nets (missed, open) | flow/eco.tcl of commit fedff3e on the clean run's routed database, `signoff --only timing,antenna` (runs/eco_trial.rst) |
+| core clock after the timing ECO, sign-off, slow corner (trial) | WNS >= 0 | -0.554 ns in func and bist, 22 endpoints, 3.3 ns in all; output setup -0.788 ns (5 ports); recovery -0.224 ns (4 endpoints); hold passes in func, shift -0.013 ns at slow and -0.026 ns at fast; 13 slew and 7 load misses at slow; 8 scan ports left without a port buffer by the repair; 67 antenna nets (missed, open) | flow/eco.tcl of commit fedff3e on the clean run's routed database, `signoff --only timing,antenna` (runs/eco_trial.rst) |
 | hold after routing, sign-off | >= 0 in every mode and corner | func -0.197 ns at slow (1 endpoint, `scan_in[0]`); shift -0.248 ns at slow (16 endpoints), -0.134 ns at fast (34) (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | lane count | 1 to 3, nearest 32,000 cells as placed | 1 lane | runs/trial_synthesis.rst |
 | cells | about 32,000 at the lane count built | 69,669 in the final layout, fill and decap left out; 65,288 as placed (missed, open) | own check `utilization`, clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
