@@ -39,24 +39,24 @@ passes. The figures below name the run that gave them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placed, slow corner, func | WNS >= -0.42 ns (5% of 8.47 ns) | +0.058 ns, TNS 0, hold +0.105 ns, after setup repair at placement | `make ci` on a clean clone of commit b5b27ee |
+| core clock, placed, slow corner, func | WNS >= -0.42 ns (5% of 8.47 ns) | +0.058 ns, TNS 0, hold +0.105 ns, after setup repair at placement | `make ci` on a clean clone of commit cb70b01 (the same as at b5b27ee; the fanout limit in the SDC left placement unchanged) |
 | core clock after the tree, flow SDC, both corners | sign-off after routing | +0.00 ns, hold +0.05 ns, before global routing; +0.001 ns and +0.051 ns after the repair on global routes | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | core clock after routing, sign-off, slow corner | WNS >= 0 | -1.989 ns in func and bist, 432 of 18,310 endpoints, 229 ns in all, worst from a capture bank's `return_valid` to the lane's capture reader; output setup -0.797 ns on `wave_out_data[70]` (13 ports) (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst); the flow's Metal5 capacitance is 2.3 times under the extraction (runs/rc_correlation.rst) |
 | core clock after the timing ECO, sign-off, slow corner (trial) | WNS >= 0 | -0.554 ns in func and bist, 22 endpoints, 3.3 ns in all; output setup -0.788 ns (5 ports); recovery -0.224 ns (4 endpoints); hold passes in func, shift -0.013 ns at slow and -0.026 ns at fast; 13 slew and 7 load misses at slow; 8 scan ports left without a port buffer by the repair; 67 antenna nets (missed, open) | flow/eco.tcl of commit fedff3e on the clean run's routed database, `signoff --only timing,antenna` (runs/eco_trial.rst) |
 | hold after routing, sign-off | >= 0 in every mode and corner | func -0.197 ns at slow (1 endpoint, `scan_in[0]`); shift -0.248 ns at slow (16 endpoints), -0.134 ns at fast (34) (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | lane count | 1 to 3, nearest 32,000 cells as placed | 1 lane | runs/trial_synthesis.rst |
 | cells | about 32,000 at the lane count built | 69,669 in the final layout, fill and decap left out; 65,288 as placed (missed, open) | own check `utilization`, clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
-| lane cycles per window, N x L / 64 | at most 160 | 129.1 (N = 8,265, L = 1) | bench `test=workload`, `make ci` at commit b5b27ee |
-| window interval W | at most 160 | 129 | bench `test=workload`, `make ci` at commit b5b27ee |
-| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 51 s (over the 40 s that sign-off aims at, a note only) | `make ci` on a clean clone of commit f34bf8f |
-| utilization | 52% of the core | 51.7% at placement, where the outline is sized for 52.0%; 53.83% in the final layout (1.153 mm2 of cells and the macros) | floorplan check in `make ci` at commit f34bf8f; own check `utilization`, clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
+| lane cycles per window, N x L / 64 | at most 160 | 129.1 (N = 8,265, L = 1) | bench `test=workload`, `make ci` at commit cb70b01 |
+| window interval W | at most 160 | 129 | bench `test=workload`, `make ci` at commit cb70b01 |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 43 s (over the 40 s that sign-off aims at, a note only) | `make ci` on a clean clone of commit cb70b01 |
+| utilization | 52% of the core | 51.7% at placement, where the outline is sized for 52.0%; 53.83% in the final layout (1.153 mm2 of cells and the macros) | floorplan check in `make ci` at commit cb70b01; own check `utilization`, clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | aspect ratio | about 1.8 to 1 | 1.799 (core 3,297.6 x 1,833.3 um) | same |
 | global route | no overflow | total overflow 0 on every layer, the waveform bus on its own track plan outside global routing | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) (runs/track_plan.rst) |
 | detailed route | no violation | 1 after 21 passes (the flow's bound), a Metal2 short in the centre's logic; none on the waveform bus (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | clock-domain crossings | each listed with its scheme | pass, 13 items | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | gate-level bench | every run passes on the synthesized and final netlists | pass, 22 items | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
-| constraints | sdc, constrained and exceptions in three modes | pass | `signoff --early` in `make ci` at commit f34bf8f; clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
+| constraints | sdc, constrained and exceptions in three modes | pass | `signoff --early` in `make ci` at commit cb70b01; clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | spare groups | every cell within 150 um of one | 139.7 um, 122 groups | own check `spare_distance`, clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | waveform stages | exactly two registers port to port | 2 on all 129 bits of the final netlist | own check `waveform_stages`, same run |
 | memory BIST on the netlist | all 14 macros pass | pass on the final netlist (status 0x4000) | own check `bist_netlist`, same run |
@@ -72,7 +72,7 @@ passes. The figures below name the run that gave them.
 | clocks | registers on port paths within 3% of the period (1.2 ns for tck) of the mean, tree built, clock slew | pass in every mode and corner after the shift-mode balance (tck in shift mode was 2.667 ns off in the first sign-off run) | sign-off `clocks`, same run |
 | TopMetal2 spacing (TM2.bR) | no pair closer than 5 um over 50 um | 0 pairs | own check `topmetal2_spacing`, same run |
 | clock-pin slew | where the SDC sets a clock-path transition | none is set, so nothing to judge | own check `clock_slew`, same run |
-| scan chains | eight, balanced within 5% | 972 to 979 flops, 7,825 of 8,013 scan flops (the rest are TAP and spare flops) | floorplan check in `make ci` at commit f34bf8f |
+| scan chains | eight, balanced within 5% | 972 to 979 flops, 7,825 of 8,013 scan flops (the rest are TAP and spare flops) | floorplan check in `make ci` at commit cb70b01 |
 | scan shift through eight chains | every chain shifts | pass, 972 to 979 flops a chain, spread 0.72% | own check `scan_shift`, same run |
 
 Every own check was seen to fail on a bad input (runs/own_check_failures.rst).
