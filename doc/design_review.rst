@@ -129,8 +129,9 @@ centre's logic, none on the bus or in the channels (runs/track_plan.rst,
 runs/release_run.rst); sign-off's routing check of that run kept only that
 short. The timing ECO, tried on the same routed database, moved the cells
 off the grid's via stack at the short and its route ended with no violation
-(runs/eco_trial.rst), but no sign-off routing or LVS check has read such a
-layout yet. R9 stays open until one does and finds it clean.
+(runs/eco_trial.rst), and sign-off's LVS check found no short in that
+layout; sign-off's routing check has not read it yet. R9 stays open until a
+full run routes clean at sign-off.
 
 For R10 the routed design of the first sign-off run dropped 1.44% on VDD with
 the BIST run's activity (76.5 mW, typical corner), under the 1.6% limit, and

@@ -103,8 +103,14 @@ Corners, parasitics, clocks, constrained, exceptions and sdc pass. The
 electrical check also found 8 ports with no buffer between them and logic
 (``scan_in[5]``, ``scan_in[7]`` and six scan outputs): the setup repair had
 removed their port buffers. Commit 917ae6b turns buffer removal off in the
-ECO's setup repair; that change has not been run. The routing, LVS and DRC
-checks were not run on the trial.
+ECO's setup repair; that change has not been run.
+
+The trial's database was then taken through the rest of the flow (final
+report, GDS merge and fill.py) and sign-off's LVS check run on its GDS alone
+(``--only lvs``): every item passes, the short with VSS included; the check
+failed only on the pending row of the clean run's short. Sign-off's routing
+check was not run on the trial, and its DRC check had not ended when this
+was written.
 
 What is left
 ------------
@@ -125,4 +131,10 @@ What is left
   been through a route or sign-off.
 - 67 antenna nets remain, many on nets that the ECO rerouted after its
   diodes had gone in.
-- The stage adds about 80 minutes to ``make signoff``.
+- The stage adds about 80 minutes to ``make signoff``, most of it in the
+  detailed router, and the decap in the rows is what makes routing slow. The
+  clean run's global routes were routed again without the decap
+  (``PRE_DETAIL_ROUTE_TCL`` empty, 8 threads): the first pass took 7.5
+  minutes and left 28,024 violations, against 38.2 minutes and 28,020 with
+  the decap in place. With the decap put in by the ECO instead, the main
+  route could take a fraction of its 145 minutes; that run was not finished.

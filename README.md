@@ -138,9 +138,9 @@ Open (each sign-off miss is in signoff/pending):
   the shift-mode delay cells added since (flow/eco_shift.tcl) have been
   through a timing check before rerouting only.
 - The router left one Metal2 short with VSS in the clean run. The ECO moves
-  the cells off the grid's via stack there, and the trial's route ended with
-  no violation; sign-off's routing and LVS checks have not yet read such a
-  layout, so review finding R9 stays open.
+  the cells off the grid's via stack there; the trial's route ended with no
+  violation and sign-off's LVS check found no short in its GDS. Sign-off's
+  routing check has not read such a layout, so review finding R9 stays open.
 - 102 nets break an antenna rule in the clean run. The ECO puts diodes in on
   the detailed routes while the rows are still free of decap; 67 nets remain
   in the trial, many on nets that it rerouted after the diodes went in.
