@@ -52,7 +52,7 @@ passes. The figures below name the run that gave them.
 | utilization | 52% of the core | 51.7% at placement, where the outline is sized for 52.0%; 53.83% in the final layout (1.153 mm2 of cells and the macros) | floorplan check in `make ci` at commit cb70b01; own check `utilization`, clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | aspect ratio | about 1.8 to 1 | 1.799 (core 3,297.6 x 1,833.3 um) | same |
 | global route | no overflow | total overflow 0 on every layer, the waveform bus on its own track plan outside global routing | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) (runs/track_plan.rst) |
-| detailed route | no violation | 1 after 21 passes (the flow's bound), a Metal2 short in the centre's logic; none on the waveform bus (missed, open) | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
+| detailed route | no violation | 1 after 21 passes (the flow's bound), a Metal2 short in the centre's logic; none on the waveform bus (missed, open); 0 after the ECO's route in its trial, where sign-off's LVS found no short | clean `make signoff` of commit 37f95c0 (runs/release_run.rst); ECO trial (runs/eco_trial.rst) |
 | clock-domain crossings | each listed with its scheme | pass, 13 items | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | gate-level bench | every run passes on the synthesized and final netlists | pass, 22 items | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
