@@ -134,7 +134,8 @@ What is left
 - The stage adds about 80 minutes to ``make signoff``, most of it in the
   detailed router, and the decap in the rows is what makes routing slow. The
   clean run's global routes were routed again without the decap
-  (``PRE_DETAIL_ROUTE_TCL`` empty, 8 threads): the first pass took 7.5
-  minutes and left 28,024 violations, against 38.2 minutes and 28,020 with
-  the decap in place. With the decap put in by the ECO instead, the main
-  route could take a fraction of its 145 minutes; that run was not finished.
+  (``PRE_DETAIL_ROUTE_TCL`` empty, 8 threads). Its first three passes took
+  7.5, 6.6 and 5.7 minutes and left 28,024, 8,864 and 8,084 violations,
+  against 38.2, 38.5 and 23.9 minutes and 28,020, 8,831 and 8,033 with the
+  decap in place. With the decap put in by the ECO instead, the main route
+  could take a fraction of its 145 minutes; that run was not finished here.
