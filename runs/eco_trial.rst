@@ -137,5 +137,8 @@ What is left
   (``PRE_DETAIL_ROUTE_TCL`` empty, 8 threads). Its first three passes took
   7.5, 6.6 and 5.7 minutes and left 28,024, 8,864 and 8,084 violations,
   against 38.2, 38.5 and 23.9 minutes and 28,020, 8,831 and 8,033 with the
-  decap in place. With the decap put in by the ECO instead, the main route
-  could take a fraction of its 145 minutes; that run was not finished here.
+  decap in place. It ended with no violation after 17 passes; the step took
+  33 minutes, 28 of them in the passes, where the step with the decap took
+  145 minutes for 21 passes and left the short with VSS. Putting the decap
+  in at the ECO instead, ahead of its route, is the next step; it has not
+  been tried.
