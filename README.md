@@ -146,6 +146,10 @@ Open (each sign-off miss is in signoff/pending):
   in the trial, many on nets that it rerouted after the diodes went in.
 - The fanout limit of 8 is now in the SDC of every mode (the clean run had
   three nets over it); no routed run has used it yet.
+- With the ECO, `make signoff` would take about 7 hours. The decap placed
+  before detailed routing makes the router about five times slower: without
+  it the clean run's global routes routed clean in 33 minutes against 145
+  (runs/eco_trial.rst). Moving the decap into the ECO has not been tried.
 - The cell count is about twice the plan's estimate at the lane count built
   (runs/trial_synthesis.rst, runs/rtl_freeze.rst).
 - Register clock skew is 0.667 ns at the slow corner, from balancing the
