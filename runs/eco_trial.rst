@@ -108,9 +108,9 @@ ECO's setup repair; that change has not been run.
 The trial's database was then taken through the rest of the flow (final
 report, GDS merge and fill.py) and sign-off's LVS check run on its GDS alone
 (``--only lvs``): every item passes, the short with VSS included; the check
-failed only on the pending row of the clean run's short. Sign-off's routing
-check was not run on the trial, and its DRC check had not ended when this
-was written.
+failed only on the pending row of the clean run's short. Sign-off's DRC
+check on the same GDS (``--only drc``) passes every item, densities
+included. Sign-off's routing check was not run on the trial.
 
 What is left
 ------------

@@ -64,7 +64,7 @@ passes. The figures below name the run that gave them.
 | reset, no unknown control output | none unknown after reset | pass | own check `reset_x`, same run |
 | decap | at least half of the free row area | 92.0% (212,321 decap cells, 2.62 mm2) | own check `decap_share`, same run |
 | static IR drop at the workload's power | 1.6% per rail | 0.58% on VDD, 0.50% on VSS, fed at the ten TopMetal1 pins of each rail | sign-off `ir`, same run |
-| DRC with density, after fill | no marker | none: every item passes, densities and M2Fil.h included (the check itself failed only on its stale pending row at that commit) | sign-off `drc`, same run |
+| DRC with density, after fill | no marker | none: every item passes, densities and M2Fil.h included (the check itself failed only on its stale pending row at that commit); also none on the ECO trial's GDS | sign-off `drc`, same run; ECO trial (runs/eco_trial.rst) |
 | routed wires | no router marker, no short | 1 Metal2 short, VSS with `net26234`, the router's one violation (missed, open) | sign-off `routing`, same run |
 | LVS | clean | 1 short, VSS with `net26234`, at the router's one violation; opens, ports and devices pass (missed, open) | sign-off `lvs`, same run |
 | antennas | none | 102 nets after the repair on the global routes (686 with no repair) (missed, open) | sign-off `antenna`, same run |
