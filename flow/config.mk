@@ -150,6 +150,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_HOLD_MARGIN ?= 0.1
+export ECO_ROUNDS ?= 2
 
 # FINISH
 # The spare cells' supply pins are tied after routing (finish.tcl).

@@ -1,13 +1,13 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # Runs in the fill-cell step, ahead of the plain fill, on the detailed routes.
-# Timing was repaired up to global routing on estimated wires, whose Metal5
-# load was under the extraction's. This stage reads the extracted wires of the
-# routed design, moves cells off the grid's via stacks where the router left a
-# short, repairs slew, load, fanout, setup and hold on them (shift-mode hold at
-# the ports too), places the new, resized and moved cells, puts antenna diodes
-# in and routes what changed. Antennas left on the new routes get diodes and
-# one more route. Decap then goes into the empty rows (decap_routed.tcl).
-# Figures go to REPORTS_DIR/5_3_eco.txt (runs/eco_trial.rst).
+# Timing was repaired up to global routing on estimated wires. This stage
+# reads the extracted wires of the routed design, moves cells off the grid's
+# via stacks where the router left a short, repairs slew, load, fanout, setup
+# and hold on them (shift-mode hold at the ports too), places the new,
+# resized and moved cells, puts antenna diodes in and routes what changed.
+# The new routes are then extracted and timed again, and a second round
+# follows where they miss (ROUNDS below). Decap then goes into the empty rows
+# (decap_routed.tcl). Figures go to REPORTS_DIR/5_3_eco.txt.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_dir $::env(RESULTS_DIR)/eco
@@ -22,39 +22,43 @@ proc eco_figure {name value} {
 # EXTRACTION
 # The kit's extraction rules, at nominal RC, in a session of its own (see
 # eco_extract.tcl). As at sign-off, the slow corner takes 1.12 times the
-# extracted capacitance and the fast corner 0.88 times.
-set ::env(ECO_INPUT_ODB) $::env(RESULTS_DIR)/5_2_route.odb
-set ::env(ECO_RCX_RULES) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set ::env(ECO_SPEF) $eco_dir/nominal.spef
-# The SPEF is kept with the checksum of the database that it was extracted
-# from, and is extracted again when the routed database's content changes.
-set source_sum [lindex [exec sha256sum $::env(ECO_INPUT_ODB)] 0]
-set sum_file $::env(ECO_SPEF).source
-set kept_sum [expr {[file exists $sum_file] ? [string trim [read [set file [open $sum_file]]]] : ""}]
-if {$kept_sum ne ""} { close $file }
-if {![file exists $::env(ECO_SPEF)] || $kept_sum ne $source_sum} {
-  file delete $sum_file
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_DIR)/eco_extract.tcl \
-    >& $::env(LOG_DIR)/5_3_eco_extract.log
-  set file [open $sum_file w]
-  puts $file $source_sum
-  close $file
-}
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set in [open $::env(ECO_SPEF)]
-  set out [open $eco_dir/$corner.spef w]
-  set scaled 0
-  while {[gets $in line] >= 0} {
-    if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
-      set line "*C_UNIT $scale PF"
-      set scaled 1
-    }
-    puts $out $line
+# extracted capacitance and the fast corner 0.88 times. The SPEF is kept with
+# the checksum of the database that it was extracted from, and is extracted
+# again when that database's content changes.
+proc extract_routes {odb} {
+  set ::env(ECO_INPUT_ODB) $odb
+  set ::env(ECO_RCX_RULES) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set ::env(ECO_SPEF) $::eco_dir/nominal.spef
+  set source_sum [lindex [exec sha256sum $odb] 0]
+  set sum_file $::env(ECO_SPEF).source
+  set kept_sum [expr {[file exists $sum_file] ? [string trim [read [set file [open $sum_file]]]] : ""}]
+  if {$kept_sum ne ""} { close $file }
+  if {![file exists $::env(ECO_SPEF)] || $kept_sum ne $source_sum} {
+    file delete $sum_file
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_DIR)/eco_extract.tcl \
+      >& $::env(LOG_DIR)/5_3_eco_extract.log
+    set file [open $sum_file w]
+    puts $file $source_sum
+    close $file
   }
-  close $in
-  close $out
-  if {!$scaled} { utl::error FLW 991 "No '*C_UNIT 1 PF' line in $::env(ECO_SPEF)" }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set in [open $::env(ECO_SPEF)]
+    set out [open $::eco_dir/$corner.spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} { utl::error FLW 991 "No '*C_UNIT 1 PF' line in $::env(ECO_SPEF)" }
+  }
 }
+set ::eco_dir $eco_dir
+extract_routes $::env(RESULTS_DIR)/5_2_route.odb
 
 # CONSTRAINTS
 # The step loads the flow SDC as written after the tree, with port delays
@@ -71,18 +75,34 @@ sta::set_recovery_removal_checks_enabled 1
 # placement (after_global_place.tcl), so no repair here resizes them. The
 # track plan's guides are written again before detailed routing, from where
 # the port buffers then stand.
-set ::bus_nets {}
-foreach bterm [$block getBTerms] {
-  if {![string match wave_* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  $net setSpecial
-  $net setDoNotTouch 1
-  lappend ::bus_nets $net
+proc hold_bus {} {
+  set ::bus_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match wave_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    $net setSpecial
+    $net setDoNotTouch 1
+    lappend ::bus_nets $net
+  }
+}
+proc release_bus {} {
+  foreach net $::bus_nets { $net setDoNotTouch 0 }
+  source $::env(FLOW_DIR)/bus_guides.tcl
 }
 
+# WIRES OF NEW AND CHANGED NETS
+# Every net that a repair creates or changes is estimated on its Steiner tree
+# with the fitted wire model (parasitics.tcl), which placement estimates set
+# up here. The extracted SPEF then replaces the estimates of every routed net.
+# Without this, the repairs judged their own new nets as ideal wires and left
+# size-1 buffers driving 350 fF (second clean run).
 remove_fillers
-read_spef -corner slow $eco_dir/slow.spef
-read_spef -corner fast $eco_dir/fast.spef
+estimate_parasitics -placement
+proc read_routes {} {
+  read_spef -corner slow $::eco_dir/slow.spef
+  read_spef -corner fast $::eco_dir/fast.spef
+}
+read_routes
 
 # STA's own fanout count crashes in this session (signal 11 in
 # CheckFanouts), so nets over the limit are counted from the database, antenna
@@ -110,8 +130,6 @@ proc eco_timing {stage} {
   eco_figure ${stage}_cap_violations [sta::max_capacitance_violation_count]
   eco_figure ${stage}_fanout_violations [fanout_violations]
 }
-eco_timing before
-
 # What each net connects to, and where, before the repairs.
 proc net_shape {net} {
   set pins {}
@@ -122,16 +140,18 @@ proc net_shape {net} {
   }
   return [lsort $pins]
 }
-set shapes [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set shapes [$net getName] [net_shape $net]
-}
-set masters [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+proc snapshot {} {
+  set ::shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set ::shapes [$net getName] [net_shape $net]
+  }
+  set ::masters [dict create]
+  set ::places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::masters [$inst getName] [[$inst getMaster] getName]
+    dict set ::places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
 }
 
 # SHORTS WITH THE GRID
@@ -197,58 +217,70 @@ proc move_off_stacks {report} {
 
 # SHIFT-MODE HOLD
 # eco_shift.tcl lists, from a session of its own, the endpoints of input
-# ports' paths that are under the hold margin in shift mode. Here each gets
-# the offset between its shift-mode slack and its slack in the flow SDC, so
-# that after the repairs below delay cells can take its flow-SDC slack to the
-# margin plus that offset.
-set ::env(ECO_SLOW_SPEF) $eco_dir/slow.spef
-set ::env(ECO_FAST_SPEF) $eco_dir/fast.spef
-set ::env(ECO_SHIFT_HOLD) $eco_dir/shift_hold.txt
-exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_DIR)/eco_shift.tcl \
-  >& $::env(LOG_DIR)/5_3_eco_shift.log
+# ports' paths that are under the hold margin in shift mode, on the database
+# and SPEF that extract_routes last read. Here each gets the offset between
+# its shift-mode slack and its slack in the flow SDC, so that after the
+# repairs delay cells can take its flow-SDC slack to the margin plus that
+# offset. An endpoint that the flow SDC leaves without a hold check (a
+# crossing) gets one delay cell a round, and the next extraction judges it
+# again.
 proc pin_slack {pin what} {
   set value [get_property [get_pins $pin] $what]
   if {![string is double -strict $value]} { return 1e9 }
   return $value
 }
-set shift_offsets [dict create]
-set file [open $::env(ECO_SHIFT_HOLD)]
-foreach line [split [read $file] \n] {
-  if {[llength $line] != 2} continue
-  lassign $line pin slack
-  dict set shift_offsets $pin [expr {$slack - [pin_slack $pin slack_min]}]
+proc shift_offsets {} {
+  set ::env(ECO_SLOW_SPEF) $::eco_dir/slow.spef
+  set ::env(ECO_FAST_SPEF) $::eco_dir/fast.spef
+  set ::env(ECO_SHIFT_HOLD) $::eco_dir/shift_hold.txt
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_DIR)/eco_shift.tcl \
+    >& $::env(LOG_DIR)/5_3_eco_shift.log
+  set offsets [dict create]
+  set ::shift_misses 0
+  set file [open $::env(ECO_SHIFT_HOLD)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] != 2} continue
+    lassign $line pin slack
+    dict set offsets $pin [expr {$slack - [pin_slack $pin slack_min]}]
+    if {$slack < 0} { incr ::shift_misses }
+  }
+  close $file
+  return $offsets
 }
-close $file
-eco_figure shift_hold_endpoints [dict size $shift_offsets]
 
 # REPAIR
 # The incremental global router keeps the routes of the nets that stay and
-# routes the ones that change.
-global_route -start_incremental -allow_congestion
-eco_figure moved_off_supply_stacks [move_off_stacks $::env(REPORTS_DIR)/5_route_drc.rpt]
-repair_design_helper
-# Buffer removal is skipped: in the trial it took out the port buffers of two
-# scan inputs and six scan outputs, which sign-off requires.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-# Delay cells for shift-mode hold, one at a time while the flow-SDC slack is
-# short of its target, at most four a pin, and none where setup would keep
-# less than 1 ns.
-set shift_cells 0
-dict for {pin offset} $shift_offsets {
-  set target [expr {$::env(ECO_HOLD_MARGIN) - $offset}]
-  for {set n 0} {$n < 4} {incr n} {
-    if {[pin_slack $pin slack_min] >= $target || [pin_slack $pin slack_max] < 1.0} break
-    set load [get_pins $pin]
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $load] -load_pins $load \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_shift_hold_$shift_cells -net_name eco_shift_hold_net_$shift_cells
-    incr shift_cells
+# routes the ones that change. Buffer removal is skipped: in a trial it took
+# out the port buffers of two scan inputs and six scan outputs, which
+# sign-off requires. Delay cells for shift-mode hold go in one at a time
+# while the flow-SDC slack is short of its target, at most four a pin, and
+# none where setup would keep less than 1 ns.
+proc repair {round drc_report} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set offsets [shift_offsets]
+  eco_figure round_${round}_shift_hold_endpoints [dict size $offsets]
+  global_route -start_incremental -allow_congestion
+  eco_figure round_${round}_moved_off_supply_stacks [move_off_stacks $drc_report]
+  repair_design_helper
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  set cells 0
+  dict for {pin offset} $offsets {
+    set target [expr {$::env(ECO_HOLD_MARGIN) - $offset}]
+    set most [expr {[pin_slack $pin slack_min] >= 1e8 ? 1 : 4}]
+    for {set n 0} {$n < $most} {incr n} {
+      if {($most == 4 && [pin_slack $pin slack_min] >= $target) || [pin_slack $pin slack_max] < 1.0} break
+      set load [get_pins $pin]
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $load] -load_pins $load \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_shift_hold_${round}_$cells -net_name eco_shift_hold_net_${round}_$cells
+      incr cells
+    }
   }
+  eco_figure round_${round}_shift_hold_cells $cells
+  eco_timing round_${round}_repaired
 }
-eco_figure shift_hold_cells $shift_cells
-eco_timing repaired
 
 # PLACEMENT
 # Only new, resized and moved cells move: every other placed cell is locked
@@ -258,46 +290,25 @@ proc unchanged {inst} {
   return [expr {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName] &&
     [dict get $::places $name] eq [list {*}[$inst getLocation] [$inst getOrient]]}]
 }
-set ::masters $masters
-set ::places $places
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged $inst]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-eco_figure new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
-
-# ANTENNAS
-# Diodes go in on the detailed routes, while the rows are still empty.
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_before.log]
-eco_figure antenna_nets_before $antenna_nets
-if {$antenna_nets} {
-  repair_antennas -iterations 1 -allow_congestion
+proc place_changes {round} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
+  eco_figure round_${round}_new_cells [expr {[llength [$block getInsts]] - [dict size $::masters]}]
 }
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $shapes $name] && [dict get $shapes $name] eq [net_shape $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-eco_figure changed_nets $changed
-global_route -end_incremental -allow_congestion
-foreach net $::bus_nets { $net setDoNotTouch 0 }
-source $::env(FLOW_DIR)/bus_guides.tcl
-
-# DETAILED ROUTE
-# Nets rerouted here can break an antenna rule again, so each round that
-# leaves one gets diodes and another route, twice at most.
+# ROUTING
+# Diodes go in on the detailed routes, while the rows are still empty. Nets
+# whose pins changed or moved lose their wires and are routed again. Nets
+# rerouted here can break an antenna rule again, so each route that leaves one
+# gets diodes and another route, twice at most.
 proc route_violations {report} {
   if {![file exists $report]} { return 0 }
   set file [open $report]
@@ -305,20 +316,67 @@ proc route_violations {report} {
   close $file
   return $count
 }
-set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-for {set round 0} {1} {incr round} {
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_after.log]
-  eco_figure route_${round}_violations [route_violations $drc_report]
-  eco_figure route_${round}_antenna_nets $antenna_nets
-  if {!$antenna_nets || $round == 2} break
-  repair_antennas -iterations 1 -allow_congestion
-  check_placement -verbose
+proc route_changes {round drc_report} {
+  set block [ord::get_db_block]
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_before_$round.log]
+  eco_figure round_${round}_antenna_nets_before $antenna_nets
+  if {$antenna_nets} {
+    repair_antennas -iterations 1 -allow_congestion
+    check_placement -verbose
+  }
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $::shapes $name] && [dict get $::shapes $name] eq [net_shape $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+  eco_figure round_${round}_changed_nets $changed
+  global_route -end_incremental -allow_congestion
+  release_bus
+  for {set pass 0} {1} {incr pass} {
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_after.log]
+    eco_figure round_${round}_route_${pass}_violations [route_violations $drc_report]
+    eco_figure round_${round}_route_${pass}_antenna_nets $antenna_nets
+    if {!$antenna_nets || $pass == 2} break
+    repair_antennas -iterations 1 -allow_congestion
+    check_placement -verbose
+  }
+  eco_figure round_${round}_route_violations [route_violations $drc_report]
+  eco_figure round_${round}_supply_shorts [llength [supply_shorts $drc_report]]
+  eco_figure round_${round}_antenna_nets_after $antenna_nets
 }
-eco_figure route_violations [route_violations $drc_report]
-eco_figure supply_shorts_after [llength [supply_shorts $drc_report]]
-eco_figure antenna_nets_after $antenna_nets
+
+# ROUNDS
+# Each round repairs on the extracted routes, places and routes what changed,
+# then extracts the new routes in a session of its own and times them again.
+# Another round follows while setup, hold (shift-mode hold too), slew or load
+# is missed, up to ECO_ROUNDS in all. The figures after the last round's route are the stage's
+# result; sign-off extracts and times the filled database on its own.
+eco_timing before
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+  hold_bus
+  snapshot
+  repair $round $drc_report
+  place_changes $round
+  set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+  route_changes $round $drc_report
+  set routed_odb $::eco_dir/round_$round.odb
+  write_db $routed_odb
+  extract_routes $routed_odb
+  read_routes
+  eco_timing round_${round}_routed
+  shift_offsets
+  eco_figure round_${round}_routed_shift_hold_misses $::shift_misses
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $::shift_misses == 0 &&
+      [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} break
+}
+file delete {*}[glob -nocomplain $::eco_dir/round_*.odb]
 
 # DECAP
 source $::env(FLOW_DIR)/decap_routed.tcl

@@ -3,8 +3,10 @@
 # delays carry reference pins that OpenSTA can neither replace nor unset.
 # In shift mode tck clocks every register, and each port counts from the mean
 # arrival over all of them, so ports into the TAP and APB registers, which the
-# flow SDC times against their own trees, can miss hold here alone. Writes
-# each endpoint of an input port's path with less hold slack than the ECO's
+# flow SDC times against their own trees, can miss hold here alone. So can a
+# crossing that the flow SDC leaves without a hold check, such as the TAP's
+# BIST start toggle into its synchronizer (-0.061 ns at fast in the second
+# clean run). Writes each endpoint with less hold slack than the ECO's
 # margin, at either corner, as "pin slack_ns" lines.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -19,12 +21,10 @@ set out [open $::env(ECO_SHIFT_HOLD) w]
 set found [dict create]
 foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_HOLD_MARGIN)] {
-  set start [get_full_name [get_property $path startpoint]]
-  if {[get_ports -quiet $start] eq ""} continue
   set pin [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
   if {![dict exists $found $pin] || $slack < [dict get $found $pin]} { dict set found $pin $slack }
 }
 dict for {pin slack} $found { puts $out "$pin $slack" }
 close $out
-puts "shift-mode hold: [dict size $found] port endpoints under the margin"
+puts "shift-mode hold: [dict size $found] endpoints under the margin"

@@ -166,6 +166,55 @@ for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
 set last_core [lrange $core_order [expr {($chain_count - 1) * $length}] end]
 lappend chains [concat $last_core $apb_order]
 
+# CHAIN ENDS
+# In the functional modes the scan ports are timed against the core clock, so
+# a chain's first and last flops are port registers, whose clock arrival
+# sign-off holds within 0.5 ns of the mean. A flop behind a clock gate runs a
+# gate and its own subtree late (0.61 ns over the mean at capture bank 0's
+# read data in the second clean run). Each end therefore swaps with the
+# nearest flop of its chain on the free tree that is no synchronizer stage.
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} { return 1 }
+    if {![string match sg13g2_buf* $master]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+proc free_end {flop} {
+  return [expr {![gated $flop] && ![regexp {_sync\.stage_} [$flop getName]]}]
+}
+set swapped 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lindex $chains $chain]
+  set ends [list 0 [expr {[llength $flops] - 1}]]
+  set reach [llength $flops]
+  # The last chain ends in the APB flops: only its head can move, and only
+  # among its core flops.
+  if {$chain == $chain_count - 1 && [llength $apb_order]} {
+    set ends {0}
+    set reach [llength $last_core]
+  }
+  foreach end $ends {
+    if {[free_end [lindex $flops $end]]} continue
+    set step [expr {$end == 0 ? 1 : -1}]
+    for {set index [expr {$end + $step}]} {$index >= 0 && $index < $reach} {incr index $step} {
+      if {![free_end [lindex $flops $index]]} continue
+      set flop [lindex $flops $index]
+      lset flops $index [lindex $flops $end]
+      lset flops $end $flop
+      incr swapped
+      break
+    }
+  }
+  lset chains $chain $flops
+}
+set last_core [lrange [lindex $chains end] 0 [expr {[llength $last_core] - 1}]]
+
 # STITCHING
 set db [ord::get_db]
 set last_core_flop [lindex $last_core end]
@@ -208,5 +257,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 utl::info FLW 931 "Scan chains of [join [lmap c $chains {llength $c}] {, }] flops,\
-  [llength $apb_order] APB flops behind a lockup latch, $held flops held out"
+  [llength $apb_order] APB flops behind a lockup latch, $held flops held out,\
+  $swapped gated chain ends swapped for free-tree flops"
 
