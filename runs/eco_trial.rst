@@ -142,3 +142,54 @@ What is left
   145 minutes for 21 passes and left the short with VSS. Putting the decap
   in at the ECO instead, ahead of its route, is the next step; it has not
   been tried.
+
+Third trial: new nets estimated, routes timed again
+---------------------------------------------------
+
+Sign-off's timing check of the second clean run (commit 4002c25,
+runs/second_clean_run.rst) found setup at -2.112 ns behind size-1 fanout
+buffers that the ECO had put on the capture banks' ``return_valid``: the ECO
+read the SPEF with no estimate behind it, so every net that its repairs made
+had no wire at all. Commit 23776ff changes three things in ``flow/eco.tcl``:
+
+- placement estimates with the fitted wire model (``flow/rc.tcl``) are made
+  before the SPEF is read, so a net that a repair makes or changes gets a
+  Steiner estimate while the rest keep their extracted wires;
+- after each route the ECO extracts its own routes in a session of its own,
+  times them again in the flow SDC and the shift constraints, and runs a
+  second round (``ECO_ROUNDS``, 2) where setup, hold, shift-mode hold, slew
+  or load still miss;
+- shift-mode hold covers every endpoint, not only port paths; an endpoint
+  that the flow SDC leaves without a hold check gets one delay cell a round.
+
+The trial ran ``flow/eco.tcl`` of commit 23776ff on the second clean run's
+routed database (its ``5_2_route.odb``, ``5_1_grt.sdc`` and the route step's
+report, copied into a scratch work folder) through ``do-5_3_fillcell``, at 6
+threads, beside a flow run at 8. Its shift-mode list still came from the
+port-only version in round 0, as that session had started before the
+change; round 1 used the new one. Figures (``5_3_eco.txt``), flow SDC, both
+corners:
+
+===================  ==========  ===========  ==========  ===========  ==========
+figure               before      round 0,     round 0,    round 1,     round 1,
+                                 repaired     routed      repaired     routed
+===================  ==========  ===========  ==========  ===========  ==========
+setup                -0.168 ns   +0.058 ns    -0.161 ns   +0.025 ns    -0.013 ns
+hold                 +0.016 ns   +0.100 ns    +0.086 ns   +0.101 ns    +0.093 ns
+total negative       -1.223 ns   0            -0.817 ns   0            -0.013 ns
+slew misses          11          0            0           0            0
+load misses          3           0            0           0            0
+===================  ==========  ===========  ==========  ===========  ==========
+
+Round 0 added 181 cells, with 55 delay cells for shift-mode hold, and
+rerouted 526 nets; round 1 added 46 cells (12 for shift-mode hold) and
+rerouted 101. Every route ended with 0 violations and 0 antenna nets, after
+one extra antenna route in round 0 and two in round 1. The stage took 88
+minutes (5,252 s by its log).
+
+The repairs still read about 0.2 ns more than the routes then give: the
+Steiner estimate leaves out the detours of the real routes on the repaired
+fanout trees (``fanout35199`` to ``fanout35203`` on ``return_valid``). The
+second round recovers most of it; the last 0.013 ns (one endpoint) is left
+in this trial. Not yet tried: a setup margin in the repairs that covers the
+estimate's error, and fewer antenna routes.
