@@ -148,9 +148,12 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Decap goes into the empty rows after that step's last route
 # (decap_routed.tcl): with decap in the rows the router ran five times slower.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_SETUP_MARGIN ?= 0.05
+# The repairs judge new and changed nets on Steiner estimates, scaled to the
+# wire that routes add (eco.tcl).
+export ECO_SETUP_MARGIN ?= 0.1
+export ECO_WIRE_SCALE ?= 1.35
 export ECO_HOLD_MARGIN ?= 0.1
-export ECO_ROUNDS ?= 2
+export ECO_ROUNDS ?= 1
 
 # FINISH
 # The spare cells' supply pins are tied after routing (finish.tcl).

@@ -95,8 +95,27 @@ proc release_bus {} {
 # with the fitted wire model (parasitics.tcl), which placement estimates set
 # up here. The extracted SPEF then replaces the estimates of every routed net.
 # Without this, the repairs judged their own new nets as ideal wires and left
-# size-1 buffers driving 350 fF (second clean run).
+# size-1 buffers driving 350 fF (second clean run). Routed nets carry more
+# wire than their Steiner trees: on the third clean run's routes, at the slow
+# corner, the extracted wire capacitance was 1.07 to 1.10 times the estimate
+# at the median and 1.30 to 1.41 times at the 90th percentile, by size of net
+# (scripts/wire_detour.tcl). The estimates here therefore take ECO_WIRE_SCALE
+# times each of the fitted set_wire_rc values, corner by corner, so that a
+# repaired net is not judged on less wire than it will get.
 remove_fillers
+set file [open $::env(FLOW_DIR)/rc.tcl]
+set rc_lines [split [read $file] \n]
+close $file
+set scaled 0
+foreach line $rc_lines {
+  if {![regexp {^\s*set_wire_rc (.*) -resistance (\S+) -capacitance (\S+)\s*$} $line -> options res cap]} continue
+  if {[regexp {\-corner (\S+)} $options -> corner] && [sta::find_scene $corner] eq "NULL"} continue
+  set_wire_rc {*}$options -resistance [expr {$res * $::env(ECO_WIRE_SCALE)}] \
+    -capacitance [expr {$cap * $::env(ECO_WIRE_SCALE)}]
+  incr scaled
+}
+if {$scaled < 2} { utl::error FLW 992 "No set_wire_rc lines in $::env(FLOW_DIR)/rc.tcl" }
+eco_figure wire_rc_lines_scaled $scaled
 estimate_parasitics -placement
 proc read_routes {} {
   read_spef -corner slow $::eco_dir/slow.spef
@@ -261,6 +280,18 @@ proc repair {round drc_report} {
   eco_figure round_${round}_shift_hold_endpoints [dict size $offsets]
   global_route -start_incremental -allow_congestion
   eco_figure round_${round}_moved_off_supply_stacks [move_off_stacks $drc_report]
+  # Sizing and pin swaps first, with the source of parasitics set to the
+  # detailed routes: a net whose driver or loads change keeps its extracted
+  # wire, or takes the incremental global route's estimate where the router
+  # routes it again, in place of a Steiner tree. The Steiner tree missed a
+  # 92 fF route of the context tracker by enough to hide a 0.4 ns miss in
+  # the third clean run.
+  est::set_parasitics_src detailed_routing
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+    -skip_buffering -skip_gate_cloning -verbose
+  eco_timing round_${round}_sized
+  # Buffers then go in on the scaled estimates.
+  est::set_parasitics_src placement
   repair_design_helper
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -316,6 +347,15 @@ proc route_violations {report} {
   close $file
   return $count
 }
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
+}
 proc route_changes {round drc_report} {
   set block [ord::get_db_block]
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_before_$round.log]
@@ -347,6 +387,9 @@ proc route_changes {round drc_report} {
     check_placement -verbose
   }
   eco_figure round_${round}_route_violations [route_violations $drc_report]
+  set open [unrouted_nets]
+  eco_figure round_${round}_unrouted_nets $open
+  if {$open} { utl::error FLW 995 "ECO round $round left $open nets with pins and no wire" }
   eco_figure round_${round}_supply_shorts [llength [supply_shorts $drc_report]]
   eco_figure round_${round}_antenna_nets_after $antenna_nets
 }
@@ -355,7 +398,11 @@ proc route_changes {round drc_report} {
 # Each round repairs on the extracted routes, places and routes what changed,
 # then extracts the new routes in a session of its own and times them again.
 # Another round follows while setup, hold (shift-mode hold too), slew or load
-# is missed, up to ECO_ROUNDS in all. The figures after the last round's route are the stage's
+# is missed, up to ECO_ROUNDS in all. A second round in the same session
+# left 36 of its new nets without global route guides, so the detailed
+# router never routed them (third clean run, sign-off's parasitics check):
+# ECO_ROUNDS is 1 until that is understood, and a round that leaves a net
+# with pins and no wire stops the stage. The figures after the last round's route are the stage's
 # result; sign-off extracts and times the filled database on its own.
 eco_timing before
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt

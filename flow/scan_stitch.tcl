@@ -42,6 +42,29 @@ proc clock_root {iterm} {
   return ""
 }
 
+# PORT BUFFERS
+# The flow buffers its ports before global placement, while the scan ports
+# still hang free, so each scan port gets its own buffer here: sign-off wants
+# a buffer between every switching port and the logic. It stands where the
+# pin meets the core, and detailed placement legalizes it.
+proc port_point {bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - 2 * $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - 2 * $margin)}]
+  return [list $x $y]
+}
+proc port_buffer {name bterm} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  $buffer setLocation {*}[port_point $bterm]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
 proc connect_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
@@ -223,7 +246,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[regexp {_sync\.stage_one} [[lindex $chain_flops end] getName]]} {
     set chain_flops [lreplace $chain_flops end-1 end [lindex $chain_flops end] [lindex $chain_flops end-1]]
   }
-  set net [port_net "scan_in\[$chain\]"]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [port_buffer scan_in_buffer_$chain $bterm]
+  connect_pin $buffer A [port_net "scan_in\[$chain\]"]
+  set net [odb::dbNet_create $block scan_in_buffered_$chain]
+  connect_pin $buffer X $net
   foreach flop $chain_flops {
     connect_pin $flop SCD $net
     set net [[$flop findITerm Q] getNet]
@@ -246,17 +273,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # scan_out drops its tie-low cell and takes the chain's last flop.
+  # scan_out drops its tie-low cell and takes the chain's last flop through a
+  # buffer of its own.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
   $bterm disconnect
-  $bterm connect $net
-  if {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
-    odb::dbInst_destroy [[lindex [$old getITerms] 0] getInst]
+  set buffer [port_buffer scan_out_buffer_$chain $bterm]
+  connect_pin $buffer A $net
+  set port [odb::dbNet_create $block scan_out_buffered_$chain]
+  connect_pin $buffer X $port
+  $bterm connect $port
+  # What drove the port before (a tie cell, or the flow's port buffer and
+  # its tie cell) goes.
+  while {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
+    set inst [[lindex [$old getITerms] 0] getInst]
+    set input [lsearch -inline -all -not [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"}}] NULL]
+    odb::dbInst_destroy $inst
     odb::dbNet_destroy $old
+    set old [expr {[llength $input] == 1 ? [lindex $input 0] : "NULL"}]
   }
 }
 utl::info FLW 931 "Scan chains of [join [lmap c $chains {llength $c}] {, }] flops,\
   [llength $apb_order] APB flops behind a lockup latch, $held flops held out,\
-  $swapped gated chain ends swapped for free-tree flops"
+  $swapped gated chain ends swapped for free-tree flops, a buffer at each scan port"
 
