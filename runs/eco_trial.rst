@@ -193,3 +193,63 @@ fanout trees (``fanout35199`` to ``fanout35203`` on ``return_valid``). The
 second round recovers most of it; the last 0.013 ns (one endpoint) is left
 in this trial. Not yet tried: a setup margin in the repairs that covers the
 estimate's error, and fewer antenna routes.
+
+Fourth trial: sizing on the extracted wires, scaled estimates
+-------------------------------------------------------------
+
+The third clean run (commit 23776ff, runs/third_clean_run.rst) took the
+ECO of the third trial through two rounds on its own routes and ended at
+-0.425 ns, although each round's repairs read +0.002 and +0.057 ns. The
+worst path runs from ``u_context_tracker.stage_select[0]`` through
+``_114942_`` (``sg13g2_a221oi_1``, 92 fF of extracted wire, 1.8 ns) to
+``pending[507]``. A pin swap or a resize marks a net's parasitics invalid,
+and the estimator then puts its Steiner tree in place of the extracted wire:
+in round 1 one resize and one pin swap took the worst slack from -0.617
+to -0.322 ns in the repair's view, this path off the top, and the routes
+gave most of it back.
+
+Commit e7b2e1e changes the repair of each round:
+
+- sizing and pin swaps first (``repair_timing`` without buffering or
+  cloning) with the parasitics source set to the detailed routes, so that a
+  net whose driver or loads change keeps its extracted wire;
+- buffering, slew, load and fanout repair, and hold repair after that, on
+  placement estimates that take ``ECO_WIRE_SCALE`` = 1.35 times each fitted
+  ``set_wire_rc`` value; ``scripts/wire_detour.tcl`` on the third clean
+  run's routed database (slow corner) measured the extracted wire at
+  1.07 to 1.10 times the Steiner estimate at the median and 1.30 to 1.41
+  times at the 90th percentile, by size of net;
+- a setup margin of 0.1 ns.
+
+The trial ran this ECO on the third clean run's routed database (its
+``5_2_route.odb``, ``5_1_grt.sdc`` and route report, copied to a scratch
+work folder) through ``do-5_3_fillcell`` at 6 threads, beside that run's
+sign-off. It also put its antenna diodes in with 20% of margin on the ratio,
+which left 20 antenna nets after the first route against 17 without it, and
+was dropped before the commit. Round 0's routed database was kept and the
+stage stopped before a second round.
+
+=================================  ===========  ===========  =================
+figure, flow SDC, both corners     before       third clean  fourth trial,
+                                                run, round 0 round 0
+=================================  ===========  ===========  =================
+setup, repairs' own view           -0.808 ns    +0.002 ns    +0.072 ns after
+                                                             sizing, +0.095 ns
+                                                             after buffering
+setup after the route, extracted                -0.617 ns    -0.091 ns
+TNS after the route                             -24.5 ns     -0.564 ns
+hold after the route                            +0.051 ns    +0.042 ns
+load misses after the route                     1            1
+new cells                                       225          213
+antenna nets after three routes                 3            1
+=================================  ===========  ===========  =================
+
+Round 0 resized 29 cells and swapped pins on 17 in its sizing pass, and its
+routes had 0 violations. ``signoff run --only timing,parasitics`` on the
+round-0 database (``-j 4``) gave the same setup figure: -0.091 ns in func
+and bist at slow, 12 of 18,309 endpoints, -0.564 ns in all, worst
+``capture_banks[2].u_bank.expect_two`` to ``template_banks[3].u_bank.bist_fail``;
+hold met in every mode and corner; parasitics complete on every net. Its
+electrical check found one load miss (``template_banks[3].u_bank.read_data[46]``
+at 303.8 fF for 300 fF) and seven scan ports without a buffer, which the
+port buffers of commit e7b2e1e address (not in this database).
