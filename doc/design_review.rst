@@ -134,8 +134,12 @@ layout; sign-off's routing check has not read it yet. In the second clean
 ``make signoff`` (commit 4002c25), with decap placed after the route, the
 router and the ECO's routes ended at 0 violations and sign-off's LVS check
 passed every item; its routing check had not ended when the work was landed
-(runs/second_clean_run.rst). R9 stays open until a full run routes clean at
-sign-off.
+(runs/second_clean_run.rst). In the third clean ``make signoff`` (commit
+23776ff) the router ended at 0 violations after 19 passes, and sign-off's
+routing check passed every item but opens: 36 nets that the ECO's second
+round made were never routed, a fault of the ECO and not of the channels.
+Its drc check passed every item (runs/third_clean_run.rst). R9 stays open
+until a full run routes clean at sign-off.
 
 For R10 the routed design of the first sign-off run dropped 1.44% on VDD with
 the BIST run's activity (76.5 mW, typical corner), under the 1.6% limit, and

@@ -229,20 +229,20 @@ which left 20 antenna nets after the first route against 17 without it, and
 was dropped before the commit. Round 0's routed database was kept and the
 stage stopped before a second round.
 
-=================================  ===========  ===========  =================
-figure, flow SDC, both corners     before       third clean  fourth trial,
-                                                run, round 0 round 0
-=================================  ===========  ===========  =================
-setup, repairs' own view           -0.808 ns    +0.002 ns    +0.072 ns after
+=================================  ==========  ============  =================
+figure, flow SDC, both corners     before      third clean   fourth trial,
+                                               run, round 0  round 0
+=================================  ==========  ============  =================
+setup, repairs' own view           -0.808 ns   +0.002 ns     +0.072 ns after
                                                              sizing, +0.095 ns
                                                              after buffering
-setup after the route, extracted                -0.617 ns    -0.091 ns
-TNS after the route                             -24.5 ns     -0.564 ns
-hold after the route                            +0.051 ns    +0.042 ns
-load misses after the route                     1            1
-new cells                                       225          213
-antenna nets after three routes                 3            1
-=================================  ===========  ===========  =================
+setup after the route, extracted               -0.617 ns     -0.091 ns
+TNS after the route                            -24.5 ns      -0.564 ns
+hold after the route                           +0.051 ns     +0.042 ns
+load misses after the route                    1             1
+new cells                                      225           213
+antenna nets after three routes                3             1
+=================================  ==========  ============  =================
 
 Round 0 resized 29 cells and swapped pins on 17 in its sizing pass, and its
 routes had 0 violations. ``signoff run --only timing,parasitics`` on the

@@ -362,3 +362,33 @@ violation count.
      - 0 after 17 passes; 0 after the ECO's two rounds
      - not read
      - second_clean_run.rst
+   * - ECO trial: new nets estimated, a second round, on the second clean run's routes
+     - 23776ff (ECO of)
+     - ECO, two rounds
+     - -0.013 (flow SDC, after the second route)
+     - -0.013
+     - +0.093
+     - not run
+     - 0
+     - not read
+     - eco_trial.rst
+   * - clean ``make signoff``, chain ends on free-tree flops, ECO in two rounds
+     - 23776ff
+     - verdict: SIGNOFF FAIL (23 passed; lvs, parasitics failed on 36 opens)
+     - -0.425 (sign-off)
+     - -11.45
+     - +0.099
+     - 0
+     - 0 after 19 passes; 0 after each ECO route
+     - 1.182 mm2
+     - third_clean_run.rst
+   * - ECO trial: sizing on the extracted wires, scaled estimates, one round, on the third clean run's routes
+     - e7b2e1e (ECO of; antenna margin since dropped)
+     - ECO round 0; sign-off of timing and parasitics only
+     - -0.091 (sign-off)
+     - -0.564
+     - +0.042 (flow SDC)
+     - not run
+     - 0
+     - not read
+     - eco_trial.rst

@@ -187,3 +187,12 @@ clock_skew             0.866 ns, leads 0.162 to 0.630    fail
 
 The netlist that the scan, BIST and fault checks simulated has SHA-256
 405983fb8646ef924dc347541826ae7d5724f8d92b951a74cf364f91af7017c5.
+
+Correction
+----------
+
+The third clean run (runs/third_clean_run.rst) found the cause of the scan
+ports without a buffer: the flow buffers its ports at the start of global
+placement and the chains are stitched after it. The buffer removal of the
+repairs, named above, was not the cause; turning it off (commit 3edba19)
+left six such ports.
