@@ -253,3 +253,11 @@ hold met in every mode and corner; parasitics complete on every net. Its
 electrical check found one load miss (``template_banks[3].u_bank.read_data[46]``
 at 303.8 fF for 300 fF) and seven scan ports without a buffer, which the
 port buffers of commit e7b2e1e address (not in this database).
+
+The ECO as committed at e7b2e1e (one round, the unrouted-net guard, no
+antenna margin) then ran on the same routed database through the whole
+fill-cell step at 7 threads, in 52 minutes (3,150 s by its log), and
+completed it with decap: setup -0.091 ns, TNS -0.564 ns, hold +0.042 ns,
+shift-mode hold 0 misses, 0 slew misses and 1 load miss after the route, 0
+route violations, 0 nets without a wire and 1 antenna net left after three
+routes. Sign-off did not read this database.
