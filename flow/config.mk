@@ -149,8 +149,11 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # (decap_routed.tcl): with decap in the rows the router ran five times slower.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 # The repairs judge new and changed nets on Steiner estimates, scaled to the
-# wire that routes add (eco.tcl).
-export ECO_SETUP_MARGIN ?= 0.1
+# wire that routes add (eco.tcl). On the third clean run's routes, the worst
+# path came out of the route 0.16 ns below the slack that the sizing on the
+# extracted wires left it (+0.072 to -0.091 ns) and 0.19 ns below the repair on
+# estimates (+0.095 ns), so the repairs aim 0.3 ns above the clock.
+export ECO_SETUP_MARGIN ?= 0.3
 export ECO_WIRE_SCALE ?= 1.35
 export ECO_HOLD_MARGIN ?= 0.1
 export ECO_ROUNDS ?= 1

@@ -50,6 +50,65 @@ foreach net [$block getNets] {
   }
   utl::info FLW 963 "Split the [llength $loads] loads of clock net [$net getName] among $groups buffers"
 }
+
+# SPARE FLOPS
+# A spare flop stands alone, so the tree builder hangs it on an inner tree net,
+# up to 0.9 mm from that net's buffer: one leaf buffer early, and with 151 ps
+# at typical on its clock pin against the 150 ps limit. A spare flop that has
+# a leaf net of the same tree within 150 um, driving fewer than 8 loads, moves
+# to the nearest such net. Any other gets a buffer of its own, of the driver's
+# cell beside the driver, so that the inner net keeps a short branch and the
+# long wire has a driver to itself; that buffer stands for the leaf level.
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set count 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+  lassign [[$driver getInst] getLocation] x y
+  lappend leaves [list $net $x $y $count]
+}
+set spares_on_leaves 0
+set spares_buffered 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set old [$clock_pin getNet]
+  if {[string match clknet_leaf_* [$old getName]]} continue
+  if {![regexp {^clknet_[0-9]+_[0-9]+_[0-9]+_(.*)$} [$old getName] -> tree]} continue
+  lassign [$inst getLocation] fx fy
+  set best -1
+  set best_distance 0
+  for {set i 0} {$i < [llength $leaves]} {incr i} {
+    lassign [lindex $leaves $i] net x y count
+    set name [$net getName]
+    if {$count >= 8 || [string range $name end-[string length $tree] end] ne "_$tree"} continue
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  if {$best >= 0 && $best_distance <= 150 * $dbu} {
+    lassign [lindex $leaves $best] net x y count
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lset leaves $best 3 [expr {$count + 1}]
+    incr spares_on_leaves
+    continue
+  }
+  set driver [[$old getFirstOutput] getInst]
+  lassign [$driver getLocation] dx dy
+  # The database name keeps its escaped brackets, which the STA pattern needs.
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [$old getName]] \
+    -load_pins [get_pins [escaped [$inst getName]]/CLK] \
+    -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+    -buffer_name spare_clock_$spares_buffered -net_name spare_clock_net_$spares_buffered
+  [[$inst findITerm CLK] getNet] setSigType CLOCK
+  incr spares_buffered
+}
+utl::info FLW 966 "Spare flops: $spares_on_leaves moved to leaf nets, $spares_buffered given a clock buffer"
 estimate_parasitics -placement
 
 # CLOCK GATE BALANCE
