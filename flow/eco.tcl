@@ -267,6 +267,51 @@ proc shift_offsets {} {
   return $offsets
 }
 
+# LOADS ON THE EXTRACTED WIRES
+# The repairs with buffers judge every net on its estimate, a routed one too,
+# so a routed net whose extracted load is over its driver's limit stays over
+# it: a register of template bank 3 drove 304 fF against 300 fF after a
+# trial. Such a driver takes the next larger equivalent cell, up to three
+# times, while the extracted wires are in force.
+proc overloaded_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} { lappend names $name }
+  }
+  return $names
+}
+proc upsize_overloaded {} {
+  set resized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set names [overloaded_pins]
+    if {![llength $names]} break
+    foreach name $names {
+      set inst [get_cells -of_objects [get_pins [string map {\[ \\\[ \] \\\]} $name]]]
+      if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
+      # Drive strengths of one function differ only in the last number.
+      set cell [get_property [get_lib_cells -of_objects $inst] name]
+      if {![regexp {^(.*)_([0-9]+)$} $cell -> base size]} continue
+      set next ""
+      set next_size 0
+      foreach equiv [get_lib_cells -quiet */${base}_*] {
+        set equiv_name [get_property $equiv name]
+        if {![regexp {_([0-9]+)$} $equiv_name -> equiv_size] || $equiv_name ne "${base}_$equiv_size"} continue
+        if {$equiv_size > $size && ($next eq "" || $equiv_size < $next_size)} {
+          set next $equiv_name
+          set next_size $equiv_size
+        }
+      }
+      if {$next eq ""} continue
+      replace_cell $inst $next
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # REPAIR
 # The incremental global router keeps the routes of the nets that stay and
 # routes the ones that change. Buffer removal is skipped: in a trial it took
@@ -289,6 +334,7 @@ proc repair {round drc_report} {
   est::set_parasitics_src detailed_routing
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
     -skip_buffering -skip_gate_cloning -verbose
+  eco_figure round_${round}_upsized_for_load [upsize_overloaded]
   eco_timing round_${round}_sized
   # Buffers then go in on the scaled estimates.
   est::set_parasitics_src placement
@@ -339,7 +385,8 @@ proc place_changes {round} {
 # Diodes go in on the detailed routes, while the rows are still empty. Nets
 # whose pins changed or moved lose their wires and are routed again. Nets
 # rerouted here can break an antenna rule again, so each route that leaves one
-# gets diodes and another route, twice at most.
+# gets diodes and another route, three times at most: in a trial on the third
+# clean run's routes, three routes left 20, 3 and then 1 net over its ratio.
 proc route_violations {report} {
   if {![file exists $report]} { return 0 }
   set file [open $report]
@@ -382,7 +429,7 @@ proc route_changes {round drc_report} {
     set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_after.log]
     eco_figure round_${round}_route_${pass}_violations [route_violations $drc_report]
     eco_figure round_${round}_route_${pass}_antenna_nets $antenna_nets
-    if {!$antenna_nets || $pass == 2} break
+    if {!$antenna_nets || $pass == 3} break
     repair_antennas -iterations 1 -allow_congestion
     check_placement -verbose
   }
