@@ -261,3 +261,45 @@ completed it with decap: setup -0.091 ns, TNS -0.564 ns, hold +0.042 ns,
 shift-mode hold 0 misses, 0 slew misses and 1 load miss after the route, 0
 route violations, 0 nets without a wire and 1 antenna net left after three
 routes. Sign-off did not read this database.
+
+Fifth trial: 0.3 ns setup margin
+--------------------------------
+
+After the fourth trial the worst path, ``capture_banks[2].u_bank.expect_two``
+to ``template_banks[3].u_bank.bist_fail``, came out of the route 0.16 ns below
+the slack that the sizing pass on the extracted wires had left (+0.072 ns)
+and 0.19 ns below the repairs on estimates (+0.095 ns). Its slow stages are
+single-size gates (``sg13g2_nand4_1``, ``sg13g2_a221oi_1``) driving 87 to
+101 fF, which sizing cannot help. The ECO of commit 6230781 aims its setup
+repairs 0.3 ns above the clock instead of 0.1 ns (``ECO_SETUP_MARGIN``).
+
+It ran on the same routed database (third clean run, commit 23776ff)
+through the whole fill-cell step at 7 threads, in 44 minutes (2,652 s by
+its log), with the setup margin given on the command line:
+
+==================================  ==============  ==============
+figure                              margin 0.1 ns   margin 0.3 ns
+==================================  ==============  ==============
+setup after sizing (extracted)      +0.072 ns       +0.072 ns
+setup, repairs' own view            +0.095 ns       +0.282 ns
+new cells                           213             215
+nets rerouted                       663             783
+routes (antenna nets after each)    20, 3, 1        16, 0
+setup after the route, extracted    -0.091 ns       +0.140 ns
+TNS after the route                 -0.564 ns       0
+hold after the route                +0.042 ns       +0.039 ns
+load misses after the route         1               0
+==================================  ==============  ==============
+
+``signoff run --only timing,parasitics,electrical,antenna`` (``-j 4``, on
+this trial's fill-cell database) read setup +0.140 ns at slow in func and
+bist and hold +0.044 ns at fast, and passed every slack item; parasitics
+were complete and every antenna item passed. Both checks still failed, but
+only on their pending rows, which no longer had a miss under them. The
+electrical check's only miss was the seven scan ports without a buffer,
+which this database predates (commit e7b2e1e). Commit 127a762 adds an
+upsizing step for loads over the limit, run while the extracted wires are in
+force, and lets the antenna loop route a fourth time. On the fourth trial's
+final database, that step changed one register from ``sg13g2_sdfrbpq_1`` to
+``sg13g2_sdfrbpq_2`` and left no load miss. It has not run inside a full
+ECO trial.
