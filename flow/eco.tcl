@@ -188,7 +188,9 @@ proc supply_shorts {report} {
   foreach {- type nets x_low y_low x_high y_high layer} [regexp -all -inline \
       "violation type: (\\S+)\\s+srcs: (\[^\\n\]*)\\s+bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)" $text] {
     if {$type ne "Short"} continue
-    set names [lmap source $nets {string range $source 4 end}]
+    # Split on blanks, not as a Tcl list, which would drop the backslashes
+    # that the database's names of bus bits keep.
+    set names [lmap source [regexp -all -inline {\S+} $nets] {string range $source 4 end}]
     set supply [lsearch -all -inline -regexp $names {^(VDD|VSS)$}]
     set signal [lsearch -all -inline -not -regexp $names {^(VDD|VSS)$}]
     if {[llength $supply] != 1 || [llength $signal] != 1} continue
@@ -217,7 +219,12 @@ proc move_off_stacks {report} {
     }
     if {![llength $stack]} continue
     lassign $stack stack_low stack_high
-    foreach iterm [[$block findNet $signal] getITerms] {
+    set signal_net [$block findNet $signal]
+    if {$signal_net eq "NULL"} {
+      utl::warn FLW 996 "No net $signal in the database for the $layer short with $supply"
+      continue
+    }
+    foreach iterm [$signal_net getITerms] {
       set inst [$iterm getInst]
       set box [$inst getBBox]
       if {[$box xMax] < [$marker xMin] - $reach || [$box xMin] > [$marker xMax] + $reach ||
