@@ -175,9 +175,9 @@ $(stage_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_guides.tcl $(FLOW_DIR)/chan
   $(FLOW_DIR)/scan_stitch.tcl \
   $(FLOW_DIR)/spares.tcl
 $(stage_results)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl \
-  $(PROJECT_ROOT)/constraints/flow.sdc
+  $(FLOW_DIR)/clock_points.tcl $(PROJECT_ROOT)/constraints/flow.sdc
 $(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl \
-  $(FLOW_DIR)/bus_guides.tcl
+  $(FLOW_DIR)/bus_guides.tcl $(FLOW_DIR)/clock_points.tcl
 $(stage_results)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_shift.tcl \
   $(FLOW_DIR)/decap_routed.tcl $(PROJECT_ROOT)/constraints/shift.sdc $(PROJECT_ROOT)/constraints/common.sdc
 $(stage_results)/6_1_fill.odb: $(FLOW_DIR)/finish.tcl

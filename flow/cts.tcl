@@ -14,9 +14,7 @@ proc slow_latency {pin_name} {
   return [dict get $found core_clk slow]
 }
 
-proc escaped {name} {
-  return [string map {\\ ""} $name]
-}
+source $::env(FLOW_DIR)/clock_points.tcl
 
 # FANOUT
 # The tree builder leaves a root now and then with more than 8 branches (the
@@ -118,36 +116,7 @@ estimate_parasitics -placement
 # earlier point of the tree near it. Every gate then gets delay cells in front
 # of its clock pin until the mean of its registers lies within 0.05 ns of the
 # free registers' mean at slow.
-set ::delay_index 0
-set ::delay_cells {sg13g2_buf_1 0.13e-9 sg13g2_dlygate4sd1_1 0.24e-9 sg13g2_dlygate4sd2_1 0.32e-9
-  sg13g2_dlygate4sd3_1 0.61e-9}
 set early 0.1e-9
-
-# The delay cell whose delay at slow, with a light load, comes nearest the
-# need, or none when no cell brings the error down.
-proc delay_cell {need} {
-  set best ""
-  set best_error [expr {abs($need)}]
-  dict for {cell delay} $::delay_cells {
-    set error [expr {abs($need - $delay)}]
-    if {$error < $best_error} {
-      set best $cell
-      set best_error $error
-    }
-  }
-  return $best
-}
-
-proc delay_in_front {inst pin_name cell prefix} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set iterm [$inst findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
-  set name ${prefix}_[incr ::delay_index]
-  insert_buffer -buffer_cell $cell -net [get_nets [escaped [[$iterm getNet] getName]]] \
-    -load_pins [sta::find_pin [escaped [$inst getName]]/$pin_name] \
-    -location [list [expr {$x / double($dbu) - 6.0}] [expr {$y / double($dbu)}]] \
-    -buffer_name $name -net_name ${name}_net
-}
 
 # Register clock pins of the free tree and behind each clock gate, through
 # buffers, inverters and delay cells.
@@ -194,63 +163,6 @@ proc group_mean {latencies pins} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Every buffer of the core tree above the clock gates, with its latency,
-# place, fanout and output net. Delay cells of the gates are left out.
-proc tree_points {} {
-  set block [ord::get_db_block]
-  set root [$block findInst u_core_clock_mux.u_mux]
-  set points [list [list [$root getName] [[$root findITerm X] getNet]]]
-  set queue [list [[$root findITerm X] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
-      if {[string match clock_balance_* [$inst getName]]} continue
-      set output [[$inst findITerm X] getNet]
-      if {$output eq "NULL"} continue
-      lappend points [list [$inst getName] $output]
-      lappend queue $output
-    }
-  }
-  set tree {}
-  foreach point $points {
-    lassign $point name net
-    set fanout 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr fanout }
-    }
-    lassign [[[$block findInst $name] findITerm X] getAvgXY] found x y
-    lappend tree [list [slow_latency [escaped $name]/X] $x $y $fanout $net]
-  }
-  return $tree
-}
-
-# The tree point that comes nearest the goal for the least wire. A late point
-# costs four times as much, since delay can only be added later.
-proc choose_point {tree x y arrival_goal} {
-  set best ""
-  set best_cost 1e12
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach point $tree {
-    lassign $point latency point_x point_y fanout net
-    if {$fanout >= 8} continue
-    set distance [expr {(abs($point_x - $x) + abs($point_y - $y)) / double($dbu)}]
-    set error [expr {($latency > $arrival_goal ? 4.0 : 1.0) * abs($latency - $arrival_goal)}]
-    set cost [expr {$error / 0.05e-9 + $distance / 200.0}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $point
-    }
-  }
-  return $best
-}
-
-proc take_point {tree net} {
-  return [lmap entry $tree {expr {[lindex $entry 4] eq $net ? [lreplace $entry 3 3 [expr {[lindex $entry 3] + 1}]] : $entry}}]
-}
-
 set groups [clock_groups]
 set latencies [slow_latencies]
 set free_mean [group_mean $latencies [dict get $groups free]]
@@ -261,7 +173,7 @@ dict for {gate pins} $groups {
   if {$mean ne ""} { dict set gate_start $gate [expr {$mean - $free_mean}] }
 }
 
-set tree [tree_points]
+set tree [tree_points slow_latency]
 set gate_moves 0
 dict for {gate offset} $gate_start {
   if {$offset <= 0.05e-9} continue
@@ -302,38 +214,6 @@ dict for {gate offset} $gate_start {
 utl::info FLW 965 [format "Free registers at %.3f ns mean at slow; %d clock gates moved, %d delay cells in front of them" \
   [expr {$free_mean * 1e9}] $gate_moves $gate_cells]
 
-# READ REGISTERS
-# The lead counts from the registers that capture A_DOUT, through repeaters at
-# most, and from the mean of all registers where a bank has none.
-proc read_registers {inst} {
-  set pins {}
-  set pending {}
-  foreach iterm [$inst getITerms] {
-    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend pending [$iterm getNet]
-    }
-  }
-  set seen [dict create]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set load_inst [$load getInst]
-      if {[dict exists $seen [$load_inst getName]]} continue
-      dict set seen [$load_inst getName] 1
-      set master [$load_inst getMaster]
-      if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
-        foreach output [$load_inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        }
-      } elseif {[$master isSequential]} {
-        lappend pins [escaped [$load_inst getName]]/CLK
-      }
-    }
-  }
-  return $pins
-}
-
 set register_latency [expr {[mean_clock_arrival core_clk slow] * 1e-9}]
 set lead 0.4e-9
 set ::read_pins [dict create]
@@ -342,7 +222,7 @@ foreach entry $::macro_clock_pins {
   if {![dict exists $::read_pins $inst_name]} { dict set ::read_pins $inst_name [read_registers [$block findInst $inst_name]] }
 }
 set latencies [slow_latencies]
-set tree [tree_points]
+set tree [tree_points slow_latency]
 utl::info FLW 961 "Register tree mean latency [format %.3f [expr {$register_latency * 1e9}]] ns at slow,\
   [llength $tree] tree points"
 

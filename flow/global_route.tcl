@@ -81,6 +81,7 @@ utl::info FLW 976 "Waveform bus: $wave_diodes antenna diodes on its input nets"
 # otherwise ran straight over the macros, where Metal2 to Metal4 are blocked.
 # The waveform bus crosses over T0 and T1 on Metal5 by design.
 source $::env(FLOW_DIR)/channels.tcl
+source $::env(FLOW_DIR)/clock_points.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::mouth_boxes [lindex [channel_layout] 0]
@@ -109,7 +110,28 @@ proc pin_name {iterm} {
   return [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
 }
 
+# Clock sinks (register, clock gate and macro clock pins) below a net, through
+# buffers, inverters and delay cells.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach below [repeater_nets $net] {
+    foreach iterm [$below getITerms] {
+      if {[$iterm isInputSignal] && ![repeater [$iterm getInst]]} { lappend sinks [pin_name $iterm] }
+    }
+  }
+  return $sinks
+}
+# Late clock arrival at a pin at the slow corner, in seconds.
+proc late_arrival {pin_name} {
+  set arrival [get_property [sta::find_pin $pin_name] arrival_max_rise]
+  return [expr {$arrival eq "" ? "" : $arrival * 1e-9}]
+}
+set core_clock_net [[[$block findInst u_core_clock_mux.u_mux] findITerm X] getNet]
+
 estimate_parasitics -placement
+set ::sink_arrivals [dict create]
+foreach pin [clock_sinks $core_clock_net] { dict set ::sink_arrivals $pin [late_arrival $pin] }
+set clock_mouths {}
 set mouth_buffers 0
 set split_nets 0
 foreach net [$block getNets] {
@@ -134,6 +156,7 @@ foreach net [$block getNets] {
     if {$zone eq "centre" || $zone eq $driver_zone} continue
     insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins [lmap iterm $iterms {get_pins [pin_name $iterm]}] \
       -location [mouth_point $zone] -buffer_name mouth_buffer_$mouth_buffers -net_name mouth_net_$mouth_buffers
+    if {$cell eq "sg13g2_buf_8"} { lappend clock_mouths [[[lindex $iterms 0] getNet] getFirstOutput] }
     incr mouth_buffers
   }
   if {$driver_zone ne "centre"} {
@@ -144,6 +167,9 @@ foreach net [$block getNets] {
     if {[llength $outside]} {
       insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $outside \
         -location [mouth_point $driver_zone] -buffer_name mouth_buffer_$mouth_buffers -net_name mouth_net_$mouth_buffers
+      if {$cell eq "sg13g2_buf_8"} {
+        lappend clock_mouths [[[sta::sta_to_db_pin [lindex $outside 0]] getNet] getFirstOutput]
+      }
       incr mouth_buffers
     }
   }
@@ -153,6 +179,155 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 utl::info FLW 972 "Split $split_nets nets at the channel mouths with $mouth_buffers buffers"
+
+# CLOCK MOUTHS
+# A clock net split at the mouths takes one to three buffer stages more on its
+# far branches. On the fourth clean run's placement and tree, register skew
+# went from 0.341 ns at the tree stage to 0.709 ns here, the bank read
+# registers behind mouth buffers coming out up to 0.57 ns late. The first
+# mouth buffer of each branch of the core tree is therefore hung from an
+# earlier point of the tree, chosen as the tree stage chooses a late clock
+# gate's, by what the split added below it on average; no point below a
+# mouth buffer is taken. Delay cells then go in front of a branch that runs
+# early on average, and in front of a macro's clock buffer where the macro
+# leads its read registers by more than 0.5 ns.
+set ::mouths [dict create]
+foreach iterm $clock_mouths { dict set ::mouths [[$iterm getInst] getName] [$iterm getInst] }
+set below_mouths [dict create]
+foreach iterm $clock_mouths {
+  foreach net [repeater_nets [$iterm getNet]] { dict set below_mouths $net 1 }
+}
+set tree {}
+foreach point [tree_points late_arrival] {
+  if {![dict exists $below_mouths [lindex $point 4]]} { lappend tree $point }
+}
+set tree_nets [lmap point $tree {lindex $point 4}]
+
+# A mouth buffer's own sinks and the mouth buffers below it, through
+# repeaters other than mouth buffers.
+proc mouth_children {inst} {
+  set sinks {}
+  set children {}
+  set queue [list [[$inst findITerm X] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $::mouths [$load getName]]} {
+        lappend children $load
+      } elseif {[repeater $load]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      } else {
+        lappend sinks [pin_name $iterm]
+      }
+    }
+  }
+  return [list $sinks $children]
+}
+# Mean of after less before the split over the given sinks, or "".
+proc split_offset {pins} {
+  set deltas {}
+  foreach pin $pins {
+    if {![dict exists $::sink_arrivals $pin]} continue
+    set before [dict get $::sink_arrivals $pin]
+    set after [late_arrival $pin]
+    if {$before ne "" && $after ne ""} { lappend deltas [expr {$after - $before}] }
+  }
+  if {![llength $deltas]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$deltas] / [llength $deltas]}]
+}
+proc mouth_offset {inst} { return [split_offset [lindex [mouth_children $inst] 0]] }
+proc branch_offset {head} { return [split_offset [clock_sinks [[$head findITerm X] getNet]]] }
+# The mouth buffers of a branch, top down.
+proc branch_mouths {head} {
+  set order [list $head]
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    lappend order {*}[lindex [mouth_children [lindex $order $i]] 1]
+  }
+  return $order
+}
+
+set heads {}
+foreach iterm $clock_mouths {
+  set inst [$iterm getInst]
+  set input [$inst findITerm A]
+  if {[lsearch -exact $tree_nets [$input getNet]] >= 0} { lappend heads $inst }
+}
+set rehung 0
+set added {}
+foreach head $heads {
+  set offset [branch_offset $head]
+  if {$offset eq ""} continue
+  lappend added $offset
+  if {$offset < 0.05e-9} continue
+  set input [$head findITerm A]
+  lassign [$input getAvgXY] found x y
+  set point [choose_point $tree $x $y [expr {[late_arrival [pin_name $input]] - $offset}]]
+  if {$point eq ""} continue
+  $input disconnect
+  $input connect [lindex $point 4]
+  set tree [take_point $tree [lindex $point 4]]
+  incr rehung
+}
+estimate_parasitics -placement
+set mouth_cells 0
+foreach round {1 2 3} {
+  set changed 0
+  foreach head $heads {
+    set offset [branch_offset $head]
+    if {$offset eq "" || -$offset <= 0.05e-9} continue
+    set cell [delay_cell [expr {-$offset}]]
+    if {$cell eq ""} continue
+    delay_in_front $head A $cell clock_balance_mouth
+    incr changed
+  }
+  incr mouth_cells $changed
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+set left {}
+foreach head $heads {
+  foreach inst [branch_mouths $head] {
+    set offset [mouth_offset $inst]
+    if {$offset ne ""} { lappend left $offset }
+  }
+}
+utl::info FLW 977 [format "Clock mouths: %d branches of the core tree, %d hung from earlier points, %d delay cells; their sinks had come out %.3f to %.3f ns late on average, each mouth buffer's own sinks now %.3f to %.3f ns" \
+  [llength $added] $rehung $mouth_cells \
+  [expr {[llength $added] ? [tcl::mathfunc::min {*}$added] * 1e9 : 0}] \
+  [expr {[llength $added] ? [tcl::mathfunc::max {*}$added] * 1e9 : 0}] \
+  [expr {[llength $left] ? [tcl::mathfunc::min {*}$left] * 1e9 : 0}] \
+  [expr {[llength $left] ? [tcl::mathfunc::max {*}$left] * 1e9 : 0}]]
+
+# MACRO LEADS
+# A macro that now leads its read registers by more than 0.5 ns gets delay
+# cells in front of its clock buffer, towards the tree stage's 0.4 ns.
+set macro_cells 0
+foreach round {1 2 3} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock [$inst findITerm A_CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set reads [lsearch -all -inline -not -exact [lmap pin [read_registers $inst] {late_arrival $pin}] ""]
+    if {![llength $reads]} continue
+    set lead [expr {[tcl::mathop::+ {*}$reads] / [llength $reads] - [late_arrival [pin_name $clock]]}]
+    if {$lead <= 0.5e-9} continue
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [delay_cell [expr {$lead - 0.4e-9}]]
+    if {$cell eq ""} continue
+    delay_in_front [$driver getInst] A $cell clock_balance_macro
+    incr changed
+  }
+  incr macro_cells $changed
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+utl::info FLW 978 "Macro leads: $macro_cells delay cells in front of macro clock buffers"
 
 # REPAIR
 # The mouth buffers add a stage to each split net, so slew and timing are

@@ -189,3 +189,51 @@ buffers on 191 nets, setup +0.001 ns and hold +0.050 ns after its repairs,
 and antenna diodes in three rounds down to one net. The tree there reads
 0.303 ns of register skew and leads of 0.372 to 0.459 ns at slow in the
 flow's report, with 91 hold buffers after the tree.
+
+Clock mouths at global route
+----------------------------
+
+The global route stage splits each clock net that reaches two or more macro
+channels at the channel mouths (``flow/global_route.tcl``), after the tree
+stage has balanced the tree, and each split adds one to three buffer stages
+to the branches behind it. On the fourth clean run (commit 87063aa) the own
+check ``clock_skew`` on the tree stage's database read 0.341 ns of register
+skew and on the global route's 0.709 ns, with the bank read registers
+behind mouth buffers up to 0.57 ns late.
+
+The stage now hangs the first mouth buffer of each of the 12 branches of
+the core tree from an earlier tree point, by the mean delay that the split
+added below it (0.238 to 0.460 ns), chosen as the tree stage chooses a late
+clock gate's; it puts a delay cell in front of a branch that then runs
+early, and delay cells in front of a macro's clock buffer where the macro
+leads its read registers by more than 0.5 ns. The helpers for tree points
+and delay cells moved to ``flow/clock_points.tcl``; the tree stage gives
+the same database as before (same checksum). Trials on the branch
+``clock-mouths``, each a ``do-5_1_grt`` at 5 threads from the fourth clean
+run's tree-stage database, read by the own check (``--rc flow/rc.tcl``,
+placement estimates at slow):
+
+==========================  ========  ========  ========  ========  ==========
+figure                      tree      global    hang by   hang by   hang by
+                            stage     route,    the mean  the       the mean,
+                                      no hang   (2de6722) latest    pad, trim
+                                                          part      (09dc1df)
+==========================  ========  ========  ========  ========  ==========
+register skew               0.341 ns  0.709 ns  0.447 ns  0.650 ns  0.447 ns
+free registers              0.276 ns  0.565 ns  0.337 ns  0.328 ns  0.337 ns
+bank read registers         0.204 ns  0.573 ns  0.400 ns  0.508 ns  0.400 ns
+macro lead, least           0.376 ns  0.315 ns  0.355 ns  0.355 ns  0.355 ns
+macro lead, most            0.450 ns  0.468 ns  0.666 ns  0.450 ns  0.441 ns
+==========================  ========  ========  ========  ========  ==========
+
+Hanging each branch by its latest part (the sinks of one mouth buffer)
+asked for tree points that the cost rule would not take near the mouths,
+and padding each mouth buffer whose own sinks ran early delayed the late
+ones below it (0.681 ns, not kept). The kept version's global route has no
+overflow, and setup +0.01 ns and hold +0.05 ns after the stage's repairs.
+
+What limits it: within a branch, the sinks behind one, two and three mouth
+buffers still differ by up to 0.4 ns, and the latest bank read registers
+(3.42 ns) set the skew. The tree stage would need to know where the splits
+will fall. The specification's 0.40 ns is not met at global route, and the
+change has not been routed.
