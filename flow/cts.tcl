@@ -99,10 +99,12 @@ foreach inst [$block getInsts] {
   set driver [[$old getFirstOutput] getInst]
   lassign [$driver getLocation] dx dy
   # The database name keeps its escaped brackets, which the STA pattern needs.
+  # The buffer is named as a tree buffer: spare_ names only the spare groups,
+  # which the own check spare_distance reads.
   insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [$old getName]] \
     -load_pins [get_pins [escaped [$inst getName]]/CLK] \
     -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
-    -buffer_name spare_clock_$spares_buffered -net_name spare_clock_net_$spares_buffered
+    -buffer_name clkbuf_spare_$spares_buffered -net_name clknet_spare_$spares_buffered
   [[$inst findITerm CLK] getNet] setSigType CLOCK
   incr spares_buffered
 }
