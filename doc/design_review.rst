@@ -138,8 +138,14 @@ passed every item; its routing check had not ended when the work was landed
 23776ff) the router ended at 0 violations after 19 passes, and sign-off's
 routing check passed every item but opens: 36 nets that the ECO's second
 round made were never routed, a fault of the ECO and not of the channels.
-Its drc check passed every item (runs/third_clean_run.rst). R9 stays open
-until a full run routes clean at sign-off.
+Its drc check passed every item (runs/third_clean_run.rst). In the fourth
+clean ``make signoff`` (commit 87063aa, ECO of b6cc212) the one-round ECO
+left every net routed, but the detailed route ended at 7 markers after its
+20 passes, all at one place: ``template_bank_data[293]``, a bank's read data
+leaving its channel, shorted to the supply where its Metal4 wire climbs over
+the lower edge of template bank 4's macro; the ECO's routes left it shorted
+there (runs/fourth_clean_run.rst). R9 stays open until a full run routes
+clean at sign-off.
 
 For R10 the routed design of the first sign-off run dropped 1.44% on VDD with
 the BIST run's activity (76.5 mW, typical corner), under the 1.6% limit, and

@@ -392,3 +392,33 @@ violation count.
      - 0
      - not read
      - eco_trial.rst
+   * - ECO trial: setup repairs aimed 0.3 ns above the clock, on the third clean run's routes
+     - 6230781 (ECO margin of; ECO of e7b2e1e)
+     - ECO round 0 to decap; sign-off of timing, parasitics, electrical and antennas only
+     - +0.140 (sign-off)
+     - 0
+     - +0.044 (sign-off, fast)
+     - not run
+     - 0
+     - not read
+     - eco_trial.rst
+   * - clock branches split at the channel mouths hung from earlier tree points, on the fourth clean run's tree
+     - 869db46 (trials 2de6722 and 09dc1df on branch clock-mouths)
+     - global route (``do-5_1_grt``, 5 threads)
+     - +0.01 (flow, after repair)
+     - 0
+     - +0.05 (flow)
+     - 0
+     - not run
+     - not read
+     - clock_tree.rst
+   * - clean ``make signoff``, one-round ECO with a 0.3 ns margin, scan port buffers, spare flop clocks (resumed once from the ECO)
+     - 87063aa (ECO of b6cc212)
+     - sign-off without a verdict when landed: 21 passed; antenna, electrical, lvs failed; drc, routing, ir, mutants, goals, record not ended
+     - +0.024 (sign-off)
+     - 0
+     - +0.036
+     - 0
+     - 7 after 20 passes; one short left after the ECO's four routes
+     - not read
+     - fourth_clean_run.rst
