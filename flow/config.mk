@@ -160,6 +160,12 @@ export ECO_SETUP_MARGIN ?= 0.4
 # each: a buffer's net went from 88% of its load limit on the routed
 # database's global route estimate to 104% after the ECO (fourth clean run), so its driver is upsized above 80% (eco.tcl).
 export ECO_DIODE_LOAD_SHARE ?= 0.8
+# Drivers above this share of their load limit on the extracted wires at slow
+# take the next drive strength before any repair (eco.tcl). In the fifth clean
+# run a net whose route the ECO kept went from 83% to 100.4% of its limit when
+# a neighbour was routed again beside it; on that run's routed database, 54
+# drivers stand above 80%, 16 above 90%.
+export ECO_LOAD_SHARE ?= 0.8
 export ECO_WIRE_SCALE ?= 1.35
 export ECO_HOLD_MARGIN ?= 0.1
 export ECO_ROUNDS ?= 1

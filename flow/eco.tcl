@@ -42,20 +42,24 @@ proc extract_routes {odb} {
     close $file
   }
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    set in [open $::env(ECO_SPEF)]
-    set out [open $::eco_dir/$corner.spef w]
-    set scaled 0
-    while {[gets $in line] >= 0} {
-      if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
-        set line "*C_UNIT $scale PF"
-        set scaled 1
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
-    if {!$scaled} { utl::error FLW 991 "No '*C_UNIT 1 PF' line in $::env(ECO_SPEF)" }
+    scale_spef $::env(ECO_SPEF) $::eco_dir/$corner.spef $scale
   }
+}
+# Copies a SPEF with its capacitance unit set to the given multiple of 1 pF.
+proc scale_spef {from to scale} {
+  set in [open $from]
+  set out [open $to w]
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+      set line "*C_UNIT $scale PF"
+      set scaled 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$scaled} { utl::error FLW 991 "No '*C_UNIT 1 PF' line in $from" }
 }
 set ::eco_dir $eco_dir
 extract_routes $::env(RESULTS_DIR)/5_2_route.odb
@@ -324,6 +328,23 @@ proc upsize_overloaded {} {
   }
   return $resized
 }
+# Drivers near their limit on the extracted wires. The fifth clean run ended
+# with one net at 301.2 fF against 300 fF at slow, an inverter's 1.1 mm wire to
+# one gate. No repair touched it and its route stayed as it was, but a
+# neighbour that took an antenna diode in the ECO was routed again beside it,
+# and the new coupling took it from 250 fF (83% of its limit) on the routed
+# database's extraction to 301 fF. So, while every routed net still carries
+# its extracted wire, the slow corner's wires are read at 1/ECO_LOAD_SHARE
+# times their capacitance, and every driver then over its limit takes the next
+# drive strength; the true wires are read again after that.
+proc upsize_near_limit {share} {
+  scale_spef $::eco_dir/nominal.spef $::eco_dir/near_limit.spef [format %.4f [expr {1.12 / $share}]]
+  read_spef -corner slow $::eco_dir/near_limit.spef
+  set resized [upsize_overloaded]
+  read_routes
+  file delete $::eco_dir/near_limit.spef
+  return $resized
+}
 # Driver pins of the given nets whose load exceeds the given share of their
 # limit, from the STA's own report for each net. Database names keep the
 # escapes that the STA's pattern needs.
@@ -352,6 +373,8 @@ proc repair {round drc_report} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set offsets [shift_offsets]
   eco_figure round_${round}_shift_hold_endpoints [dict size $offsets]
+  eco_figure round_${round}_upsized_near_load_limit [upsize_near_limit $::env(ECO_LOAD_SHARE)]
+  eco_timing round_${round}_near_limit_sized
   global_route -start_incremental -allow_congestion
   eco_figure round_${round}_moved_off_supply_stacks [move_off_stacks $drc_report]
   # Sizing and pin swaps first, with the source of parasitics set to the
