@@ -118,6 +118,63 @@ proc take_point {tree net} {
   return [lmap entry $tree {expr {[lindex $entry 4] eq $net ? [lreplace $entry 3 3 [expr {[lindex $entry 3] + 1}]] : $entry}}]
 }
 
+# CLOCK GROUPS
+# Register clock pins of the free tree and behind each clock gate, through
+# buffers, inverters and delay cells.
+proc clock_groups {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set queue [list free [[[$block findInst u_core_clock_mux.u_mux] findITerm X] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue group net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[string match *lgcp* [$master getName]]} {
+        dict set groups [$inst getName] {}
+        lappend queue [$inst getName] [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue $group [$output getNet] }
+        }
+      } else {
+        dict lappend groups $group [escaped [$inst getName]]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $groups
+}
+
+# Mean of the given pins' values in a dictionary of pin values, or "".
+proc group_mean {latencies pins} {
+  set values {}
+  foreach pin $pins {
+    if {[dict exists $latencies $pin]} { lappend values [dict get $latencies $pin] }
+  }
+  if {![llength $values]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# One round of delay cells in front of the clock pin of each named gate whose
+# registers' mean arrival lies more than 0.05 ns before the free registers'
+# mean, from a dictionary of pin arrivals; the number of cells put in.
+proc delay_early_gates {groups latencies gates prefix} {
+  set block [ord::get_db_block]
+  set free_mean [group_mean $latencies [dict get $groups free]]
+  set changed 0
+  foreach gate $gates {
+    set mean [group_mean $latencies [dict get $groups $gate]]
+    if {$mean eq "" || $free_mean - $mean <= 0.05e-9} continue
+    set cell [delay_cell [expr {$free_mean - $mean}]]
+    if {$cell eq ""} continue
+    delay_in_front [$block findInst $gate] CLK $cell $prefix
+    incr changed
+  }
+  return $changed
+}
+
 # READ REGISTERS
 # The lead counts from the registers that capture A_DOUT, through repeaters at
 # most, and from the mean of all registers where a bank has none.

@@ -151,49 +151,12 @@ estimate_parasitics -placement
 # free registers' mean at slow.
 set early 0.1e-9
 
-# Register clock pins of the free tree and behind each clock gate, through
-# buffers, inverters and delay cells.
-proc clock_groups {} {
-  set block [ord::get_db_block]
-  set groups [dict create]
-  set queue [list free [[[$block findInst u_core_clock_mux.u_mux] findITerm X] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue group net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} continue
-      if {[string match *lgcp* [$master getName]]} {
-        dict set groups [$inst getName] {}
-        lappend queue [$inst getName] [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue $group [$output getNet] }
-        }
-      } else {
-        dict lappend groups $group [escaped [$inst getName]]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-  return $groups
-}
-
 proc slow_latencies {} {
   set found [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     dict set found [sta::get_full_name $pin] [dict get $corners slow]
   }
   return $found
-}
-
-proc group_mean {latencies pins} {
-  set values {}
-  foreach pin $pins {
-    if {[dict exists $latencies $pin]} { lappend values [dict get $latencies $pin] }
-  }
-  if {![llength $values]} { return "" }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 set groups [clock_groups]
@@ -223,17 +186,7 @@ if {$gate_moves} { estimate_parasitics -placement }
 
 set gate_cells 0
 foreach round {1 2 3 4 5} {
-  set latencies [slow_latencies]
-  set free_mean [group_mean $latencies [dict get $groups free]]
-  set changed 0
-  dict for {gate offset} $gate_start {
-    set need [expr {$free_mean - [group_mean $latencies [dict get $groups $gate]]}]
-    if {$need <= 0.05e-9} continue
-    set cell [delay_cell $need]
-    if {$cell eq ""} continue
-    delay_in_front [$block findInst $gate] CLK $cell clock_balance
-    incr changed
-  }
+  set changed [delay_early_gates $groups [slow_latencies] [dict keys $gate_start] clock_balance]
   incr gate_cells $changed
   if {!$changed} break
   estimate_parasitics -placement

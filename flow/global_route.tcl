@@ -297,23 +297,47 @@ foreach iterm $clock_mouths {
   set input [$inst findITerm A]
   if {[lsearch -exact $tree_nets [$input getNet]] >= 0} { lappend heads $inst }
 }
+# Mouth buffers below a head are hung first, each from the tree point near
+# its own mouth, by what the split added to its own sinks. On the fifth clean
+# run's tree a tree leaf in the channel at y = 714 um fed, through a mouth
+# buffer back out at x = 803 um and another 500 um down, the read clock gates
+# of template banks 4 and 6 in the channel at y = 265 um: three mouth buffers
+# in a row, and those banks' read registers at 3.42 ns set the register skew
+# (0.445 ns). Deepest first, so that no buffer is hung on an arrival that a
+# later change moves; the head then takes what is left below it.
+# Hangs a mouth buffer from the tree point near it that comes nearest its
+# arrival less the offset; 1 if one was found. The tree points and the nets
+# that lost a load are the caller's variables of the given names.
+proc hang_earlier {inst offset tree_name from_name} {
+  upvar 1 $tree_name tree $from_name rehung_from
+  set input [$inst findITerm A]
+  lassign [$input getAvgXY] found x y
+  set point [choose_point $tree $x $y [expr {[late_arrival [pin_name $input]] - $offset}]]
+  if {$point eq ""} { return 0 }
+  lappend rehung_from [[$input getNet] getName]
+  $input disconnect
+  $input connect [lindex $point 4]
+  set tree [take_point $tree [lindex $point 4]]
+  return 1
+}
 set rehung 0
 set rehung_from {}
+set children_rehung 0
+foreach head $heads {
+  foreach inst [lreverse [lrange [branch_mouths $head] 1 end]] {
+    set offset [mouth_offset $inst]
+    if {$offset eq "" || $offset < 0.05e-9} continue
+    incr children_rehung [hang_earlier $inst $offset tree rehung_from]
+  }
+}
+estimate_parasitics -placement
 set added {}
 foreach head $heads {
   set offset [branch_offset $head]
   if {$offset eq ""} continue
   lappend added $offset
   if {$offset < 0.05e-9} continue
-  set input [$head findITerm A]
-  lassign [$input getAvgXY] found x y
-  set point [choose_point $tree $x $y [expr {[late_arrival [pin_name $input]] - $offset}]]
-  if {$point eq ""} continue
-  lappend rehung_from [[$input getNet] getName]
-  $input disconnect
-  $input connect [lindex $point 4]
-  set tree [take_point $tree [lindex $point 4]]
-  incr rehung
+  incr rehung [hang_earlier $head $offset tree rehung_from]
 }
 estimate_parasitics -placement
 set mouth_cells 0
@@ -332,18 +356,52 @@ foreach round {1 2 3} {
   estimate_parasitics -placement
 }
 set left {}
-foreach head $heads {
-  foreach inst [branch_mouths $head] {
-    set offset [mouth_offset $inst]
-    if {$offset ne ""} { lappend left $offset }
-  }
+foreach iterm $clock_mouths {
+  set offset [mouth_offset [$iterm getInst]]
+  if {$offset ne ""} { lappend left $offset }
 }
-utl::info FLW 977 [format "Clock mouths: %d branches of the core tree, %d hung from earlier points, %d delay cells; their sinks had come out %.3f to %.3f ns late on average, each mouth buffer's own sinks now %.3f to %.3f ns" \
-  [llength $added] $rehung $mouth_cells \
+utl::info FLW 977 [format "Clock mouths: %d branches of the core tree, %d mouth buffers below their heads and %d heads hung from earlier points, %d delay cells; the branches' sinks had come out %.3f to %.3f ns late on average, each mouth buffer's own sinks now %.3f to %.3f ns" \
+  [llength $added] $children_rehung $rehung $mouth_cells \
   [expr {[llength $added] ? [tcl::mathfunc::min {*}$added] * 1e9 : 0}] \
   [expr {[llength $added] ? [tcl::mathfunc::max {*}$added] * 1e9 : 0}] \
   [expr {[llength $left] ? [tcl::mathfunc::min {*}$left] * 1e9 : 0}] \
   [expr {[llength $left] ? [tcl::mathfunc::max {*}$left] * 1e9 : 0}]]
+
+# CLOCK GATES AGAIN
+# The tree stage put each clock gate's registers within 0.05 ns of the free
+# registers' mean, but the mouth buffers and their new wires move both. On the
+# fifth clean run's tree, with the mouth buffers hung as above, the free
+# registers came out at 3.283 ns on average, the lane's at 3.103 ns and
+# template bank 1's read registers at 3.091 ns, which also left that macro
+# leading them by only 0.291 ns. Each gate whose registers now run early gets
+# delay cells in front of its clock pin, as at the tree stage.
+proc group_arrivals {groups} {
+  set found [dict create]
+  dict for {group pins} $groups {
+    foreach pin $pins {
+      set arrival [late_arrival $pin]
+      if {$arrival ne ""} { dict set found $pin $arrival }
+    }
+  }
+  return $found
+}
+set groups [clock_groups]
+set gate_cells 0
+foreach round {1 2 3} {
+  set changed [delay_early_gates $groups [group_arrivals $groups] \
+    [lsearch -all -inline -not -exact [dict keys $groups] free] clock_balance_gate]
+  incr gate_cells $changed
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+set arrivals [group_arrivals $groups]
+set free_mean [group_mean $arrivals [dict get $groups free]]
+set offsets {}
+dict for {gate pins} $groups {
+  if {$gate ne "free" && [set mean [group_mean $arrivals $pins]] ne ""} { lappend offsets [expr {$mean - $free_mean}] }
+}
+utl::info FLW 967 [format "Clock gates: %d delay cells in front of them; free registers at %.3f ns mean, the gates' registers %.3f to %.3f ns from it" \
+  $gate_cells [expr {$free_mean * 1e9}] [expr {[tcl::mathfunc::min {*}$offsets] * 1e9}] [expr {[tcl::mathfunc::max {*}$offsets] * 1e9}]]
 
 # MACRO LEADS
 # A macro that now leads its read registers by more than 0.5 ns gets delay

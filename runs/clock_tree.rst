@@ -248,3 +248,57 @@ parasitics. Commit 85b8c68 removes each tree buffer so left, and each
 repeater above it left the same way: 19 on the fourth clean run's tree at
 global route (``do-5_1_grt``, 4 threads), no overflow, 0.455 ns with
 placement estimates. It has not run in a full flow.
+
+Mouth buffers hung one by one, clock gates balanced again
+---------------------------------------------------------
+
+On the fifth clean run's tree at global route, the latest registers were the
+read registers of template banks 4 and 6 and capture bank 0 (3.42 ns), each
+behind three mouth buffers in a row. For template banks 4 and 6 the clock
+ran from the tree's west trunk to the mouth at (803, 767) um, into the
+channel to a tree leaf at (412, 714) um, back out to the mouth at
+(803, 771) um, down 500 um to the mouth at (803, 265) um and into that
+channel to the read clock gates. The tree stage had put sinks of two
+channels under one leaf, and the split could only join them through the
+centre.
+
+The global route stage now hangs every mouth buffer below a branch's head
+from the tree point near its own mouth, by what the split added to its own
+sinks, deepest first; the head then takes what is left below it, and tree
+buffers left without a load go as before. Then, as at the tree stage, each
+clock gate whose registers run more than 0.05 ns before the free
+registers' mean gets delay cells in front of its clock pin
+(``delay_early_gates``, now shared with the tree stage in
+``flow/clock_points.tcl``). Trials are ``do-5_1_grt`` runs from the fifth
+clean run's tree-stage database (commit b304ddd), read by the own check with
+placement estimates at slow (``--rc flow/rc.tcl``):
+
+==========================  ==========  ============  ============
+figure                      fifth run   mouth         and clock
+                            (b304ddd)   buffers one   gates
+                                        by one        balanced
+                                        (6 threads)   (8 threads)
+==========================  ==========  ============  ============
+register skew               0.455 ns    0.477 ns      0.352 ns
+free registers              0.336 ns    0.354 ns      0.352 ns
+lane registers              0.241 ns    0.241 ns      0.241 ns
+bank read registers         0.400 ns    0.300 ns      0.155 ns
+lane mean less free mean    -0.111 ns   -0.180 ns     -0.002 ns
+macro lead, least           0.355 ns    0.291 ns      0.375 ns
+macro lead, most            0.441 ns    0.454 ns      0.478 ns
+mouth buffers hung          12 heads    14 + 2 heads  14 + 2 heads
+tree buffers removed        19          31            31
+delay cells at the gates    none        none          7
+==========================  ==========  ============  ============
+
+Hanging the mouth buffers one by one took the bank read registers from
+0.400 to 0.300 ns, but the new wires from centre tree points to the mouths
+(up to 1 mm, from (1093, 975) um to the mouth at (803, 265) um) loaded those
+tree nets, and the free registers came out 0.07 ns later on average; the
+lane, not on those nets, was then 0.180 ns early, and template bank 1's read
+registers early enough that the macro led them by 0.291 ns. Balancing the
+gates again brought every gate within -0.047 to +0.114 ns of the free mean
+(flow log, FLW 967) and both figures inside their targets. The global route
+has no overflow, and its repairs end at setup +0.002 ns and hold +0.052 ns
+(fifth run: -0.008 and +0.054 ns). This has not been routed; the sixth
+clean run routes it.
