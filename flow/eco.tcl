@@ -341,6 +341,12 @@ proc upsize_near_limit {share} {
   scale_spef $::eco_dir/nominal.spef $::eco_dir/near_limit.spef [format %.4f [expr {1.12 / $share}]]
   read_spef -corner slow $::eco_dir/near_limit.spef
   set resized [upsize_overloaded]
+  # The new cells leave their nets' parasitics marked stale, which the
+  # repairs below, on the incremental global route, do not expect (EST-0104,
+  # inconsistent parasitics state, in a trial on the fifth clean run's
+  # routes). Every net is estimated again and the extracted wires are read
+  # over the estimates, as at the start of the stage.
+  estimate_parasitics -placement
   read_routes
   file delete $::eco_dir/near_limit.spef
   return $resized
