@@ -346,3 +346,50 @@ short at template bank 4 stays, as it must on that run's routes: each route
 reports it again (8 markers in the last report), now with VDD and VSS at
 x 502.5 and 506.5 um. Its cause is in the global route (commit f878e90,
 runs/fifth_clean_run.rst). Sign-off was not run on this trial.
+
+Seventh trial: drivers near their load limit upsized first
+---------------------------------------------------------
+
+The fifth clean run's one load miss was ``_161428_/Y``, an ``sg13g2_inv_1``
+whose 1.1 mm net to one gate ended at 301.2 fF against 300 fF at slow. The
+ECO had kept that net's route, shape for shape. On the routed database's
+extraction the net read 250 fF (83% of the limit); after the ECO a
+neighbour, ``_078549_``, which took an antenna diode and was routed again,
+ran beside it and added 80 fF of coupling (SPEF of the ECO's round against
+that of the routed database). The sizing on the extracted wires, later in
+the stage, judged the net on the incremental global route's estimate.
+
+The ECO of commit 40e3c97 now reads, before any repair, the slow corner's
+extracted wires at 1/0.8 times their capacitance (``ECO_LOAD_SHARE``) and
+upsizes every driver then over its limit. A first trial (commit ee68375)
+stopped in the setup repair that follows, on EST-0104 (inconsistent
+parasitics state): the upsized cells had left their nets' parasitics marked
+stale. The stage now estimates every net again and reads the extracted
+wires over the estimates, as at its start. The trial ran the fill-cell step
+of commit 40e3c97 on the fifth clean run's routed database (commit b304ddd)
+at 6 threads, in 63 minutes (3,767 s by its log), beside the sixth clean
+run:
+
+==================================  ================  ================
+figure                              fifth clean run   seventh trial
+==================================  ================  ================
+drivers upsized near their limit    step absent       54
+setup after sizing (extracted)      +0.390 ns         +0.390 ns
+setup, repairs' own view            +0.314 ns         +0.314 ns
+new cells                           177               161
+nets that took diodes               98                119
+drivers upsized after the diodes    1                 0
+nets rerouted                       707               863
+routes (violations, antennas)       (0, 16), (0, 1),  (0, 19), (0, 1),
+                                    (0, 0)            (0, 0)
+setup after the route, extracted    +0.198 ns         +0.150 ns
+hold after the route                +0.075 ns         +0.077 ns
+load misses after the route         1                 0
+nets with pins and no wire          0                 0
+shift-mode hold misses, own view    5                 5
+==================================  ================  ================
+
+Sign-off was not run on this trial. In the fifth clean run the ECO's SPEF
+after its route and sign-off's slow SPEF gave the miss's net the same total
+(0.266021, in units of 1.12 pF in both), so the ECO's load count after its
+route is the figure to read here.
