@@ -302,3 +302,11 @@ gates again brought every gate within -0.047 to +0.114 ns of the free mean
 has no overflow, and its repairs end at setup +0.002 ns and hold +0.052 ns
 (fifth run: -0.008 and +0.054 ns). This has not been routed; the sixth
 clean run routes it.
+
+The sixth clean run (commit 40e3c97, runs/sixth_clean_run.rst) routed it.
+Its global route's database read the same 0.352 ns by hand. On the final
+SPEF the own check read 0.401 ns, with the free registers from 3.067 to
+3.468 ns setting it, and template banks 1, 2 and 3 leading their read
+registers by 0.564, 0.503 and 0.519 ns: the routed wires took more than the
+0.05 ns that the balance on estimates leaves inside each bound. Sign-off's
+clocks check passed 27 of 27 items.

@@ -442,3 +442,23 @@ violation count.
      - 0 after 12 passes; 0 after each ECO route
      - 1.184 mm2
      - fifth_clean_run.rst
+   * - ECO trial: drivers above 80% of their load limit upsized before the repairs, on the fifth clean run's routes
+     - 40e3c97 (ECO of)
+     - ECO round 0 to decap (6 threads); sign-off not run
+     - +0.150 (flow, extracted)
+     - 0
+     - +0.077 (flow)
+     - not run
+     - 0 after each ECO route
+     - not read
+     - eco_trial.rst
+   * - clean ``make signoff``, mouth buffers hung one by one and clock gates balanced again at global route, ECO near-limit upsizing
+     - 40e3c97
+     - verdict: SIGNOFF PASS (29 passed); own check clock_skew failed (0.401 ns, three macro leads over 0.5 ns)
+     - +0.030 (sign-off)
+     - 0
+     - +0.060
+     - 0
+     - 0 after 13 passes; 0 after each ECO route
+     - 1.183 mm2
+     - sixth_clean_run.rst

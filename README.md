@@ -16,67 +16,69 @@ eight scan chains.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout of the fifth clean `make signoff` (commit
-b304ddd): the two macro columns flush with the west and east edges, each
+The picture is the final layout of the sixth clean `make signoff` (commit
+40e3c97): the two macro columns flush with the west and east edges, each
 bank's own logic in front of its pins in the channels, the lane and control
 logic in the centre, and the 128-bit waveform bus on its own Metal5 tracks
 across the middle pair of macros. The placed design is in runs/placed.png.
 
-**The block is not signed off, and release 1.0 has not been made.** RTL
-freeze is declared (runs/rtl_freeze.rst). The fifth clean `make signoff`
-(runs/fifth_clean_run.rst) ran from a fresh clone of commit b304ddd with
-nothing set on the command line, in 3 h 51 min from start to verdict
-(flow steps 2 h 19 min by their logs, sign-off 82 min). It ended in
-SIGNOFF FAIL on one item class alone: 28 checks passed, among them slack
-(setup +0.198 ns, hold +0.037 ns), clocks, antenna, routing, lvs and drc,
-and electrical failed on one load, an `sg13g2_inv_1` at 301.2 fF for 300 fF.
-Of the own checks, every one passed but `clock_skew`, which could not run on
-a clock buffer that the global route's clock-mouth step left without a load.
-runs/signoff.csv holds that run's figures. The figures below name the run
-that gave them.
+**The block passes sign-off; release 1.0 has not been made.** RTL freeze is
+declared (runs/rtl_freeze.rst). The sixth clean `make signoff`
+(runs/sixth_clean_run.rst) ran from a fresh clone of commit 40e3c97 with
+nothing set on the command line, in 3 h 36 min from start to verdict (flow
+steps 2 h 6 min by their logs, sign-off 81 min), and ended in
+`SIGNOFF PASS artifact_subtractor: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record`: setup +0.030 ns, hold +0.060 ns, no slew,
+load or fanout miss, and routing, lvs, antenna, drc, clocks, power and ir
+all passing. Of the own checks, every one passed but `clock_skew`, which
+read 0.401 ns against 0.40 ns, with three macros leading their read
+registers by up to 0.564 ns against 0.5 ns. Release 1.0 waits for
+`signoff run --release` from a fresh clone of the release commit.
+runs/signoff.csv holds the sixth run's figures. The figures below name the
+run that gave them.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, placed, slow corner, func | WNS >= -0.42 ns (5% of 8.47 ns) | +0.058 ns, TNS 0, hold +0.105 ns, after setup repair at placement | `make ci` on a clean clone of commit cb70b01 (the same as at b5b27ee; the fanout limit in the SDC left placement unchanged) |
-| core clock after the tree, flow SDC, both corners | sign-off after routing | no overflow; the ECO read -0.802 ns before its repairs on the extracted routes | fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
-| core clock after routing, sign-off, slow corner | WNS >= 0 | +0.198 ns in func and bist, every slack item passes; +0.024 ns in the fourth clean run (commit 87063aa), -0.425 ns in the third | sign-off `slack`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| core clock after the tree, flow SDC, both corners | sign-off after routing | no overflow; the ECO read -0.627 ns before its repairs on the extracted routes | sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
+| core clock after routing, sign-off, slow corner | WNS >= 0 | +0.030 ns in func and bist, every slack item passes; +0.198 ns in the fifth clean run (commit b304ddd), +0.024 ns in the fourth | sign-off `slack`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 | core clock after the timing ECO, sign-off, slow corner (trial) | WNS >= 0 | +0.140 ns in func and bist on the third clean run's routes, hold +0.044 ns at fast, with the repairs aimed 0.3 ns above the clock; -0.091 ns with 0.1 ns | the ECO of commit 6230781 on the third clean run's routes, `signoff --only timing,parasitics,electrical,antenna` (runs/eco_trial.rst, fifth trial) |
-| hold after routing, sign-off | >= 0 in every mode and corner | met in func, shift and bist at every corner, worst +0.037 ns in shift at fast; recovery and removal met | sign-off `slack`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| hold after routing, sign-off | >= 0 in every mode and corner | met in func, shift and bist at every corner, worst +0.060 ns at fast; recovery and removal met | sign-off `slack`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 | lane count | 1 to 3, nearest 32,000 cells as placed | 1 lane | runs/trial_synthesis.rst |
-| cells | about 32,000 at the lane count built | 70,610 placed in the final layout, fill and decap left out (missed, open) | sign-off's figure `placed_cells`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| cells | about 32,000 at the lane count built | 70,697 placed in the final layout, fill and decap left out (missed, open) | sign-off's figure `placed_cells`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 | lane cycles per window, N x L / 64 | at most 160 | 129.1 (N = 8,265, L = 1) | bench `test=workload`, `make ci` at commit cb70b01 |
 | window interval W | at most 160 | 129 | bench `test=workload`, `make ci` at commit cb70b01 |
 | bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 43 s (over the 40 s that sign-off aims at, a note only) | `make ci` on a clean clone of commit cb70b01 |
-| utilization | 52% of the core | 51.7% at placement, where the outline is sized for 52.0%; 54.34% in the final layout | floorplan check in `make ci`; own check `utilization`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| utilization | 52% of the core | 51.7% at placement, where the outline is sized for 52.0%; 54.33% in the final layout | floorplan check in `make ci`; own check `utilization`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 | aspect ratio | about 1.8 to 1 | 1.799 (core 3,297.6 x 1,833.3 um) | same |
-| global route | no overflow | total overflow 0 on every layer, with the Metal5 tracks over the macros taken off the 28 gcell rows that macro edges cut; the waveform bus on its own track plan outside global routing | fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) (runs/track_plan.rst) |
-| detailed route | no violation | 0 after 12 passes, and 0 after each of the ECO's three routes; 7 at template bank 4's lower edge in the fourth clean run | fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| global route | no overflow | total overflow 0 on every layer, with the Metal5 tracks over the macros taken off the 28 gcell rows that macro edges cut; the waveform bus on its own track plan outside global routing | sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) (runs/track_plan.rst) |
+| detailed route | no violation | 0 after 13 passes, and 0 after each of the ECO's two routes; 0 after 12 in the fifth clean run, 7 at template bank 4's lower edge in the fourth | sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 | clock-domain crossings | each listed with its scheme | pass, 13 items | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | gate-level bench | every run passes on the synthesized and final netlists | pass, 22 items | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | constraints | sdc, constrained and exceptions in three modes | pass | `signoff --early` in `make ci` at commit cb70b01; clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
-| spare groups | every cell within 150 um of one | 141.6 um, 122 groups | own check `spare_distance`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| spare groups | every cell within 150 um of one | 141.6 um, 122 groups | own check `spare_distance`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 | waveform stages | exactly two registers port to port | 2 on all 129 bits of the final netlist | own check `waveform_stages`, same run |
 | memory BIST on the netlist | all 14 macros pass | pass on the final netlist (status 0x4000), netlist SHA-256 in the report | own check `bist_netlist`, same run |
-| static IR drop, BIST activity | 1.6% per rail | 1.17% on VDD | own check `ir_drop_bist`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| static IR drop, BIST activity | 1.6% per rail | 1.17% on VDD | own check `ir_drop_bist`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 | reset, no unknown control output | none unknown after reset | pass | own check `reset_x`, same run |
-| decap | at least half of the free row area | 87.6%, placed after the last route | own check `decap_share`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
-| static IR drop at the workload's power | 1.6% per rail at the peak workload | 0.705% (8.46 mV) at 105.68 mW over the workload's peak window | sign-off `ir` and `power`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
-| DRC with density, after fill | no marker | none: every item passes, densities included, with decap placed after the last route | sign-off `drc`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
-| routed wires | no router marker, no short | pass, 6 of 6 items | sign-off `routing`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
-| LVS | clean | pass, 10 of 10 items | sign-off `lvs`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
-| antennas | none | pass: no net over its ratio | sign-off `antenna`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
-| slew, load, fanout | within Liberty's limits | one load miss: `_161428_/Y`, an `sg13g2_inv_1` driving one gate about 1.1 mm away, 301.2 fF for 300 at slow in every mode (missed, open); no slew or fanout miss; every scan port has its buffer | sign-off `electrical`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
-| clocks | registers on port paths within 3% of the period (1.2 ns for tck) of the mean, tree built, clock slew | pass, 27 of 27 items | sign-off `clocks`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| decap | at least half of the free row area | 87.6%, placed after the last route | own check `decap_share`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
+| static IR drop at the workload's power | 1.6% per rail at the peak workload | 0.699% (8.38 mV) at 105.14 mW over the workload's peak window | sign-off `ir` and `power`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
+| DRC with density, after fill | no marker | none: every item passes, densities included, with decap placed after the last route | sign-off `drc`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
+| routed wires | no router marker, no short | pass, 6 of 6 items | sign-off `routing`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
+| LVS | clean | pass, 10 of 10 items | sign-off `lvs`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
+| antennas | none | pass: no net over its ratio | sign-off `antenna`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
+| slew, load, fanout | within Liberty's limits | none: 28 of 28 items pass, no slew, load or fanout miss at any corner; every scan port has its buffer; one load miss (301.2 fF for 300) in the fifth clean run | sign-off `electrical`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
+| clocks | registers on port paths within 3% of the period (1.2 ns for tck) of the mean, tree built, clock slew | pass, 27 of 27 items | sign-off `clocks`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 | TopMetal2 spacing (TM2.bR) | no pair closer than 5 um over 50 um | 0 pairs | own check `topmetal2_spacing`, same run |
 | clock-pin slew | where the SDC sets a clock-path transition | none is set, so nothing to judge | own check `clock_slew`, same run |
-| pin order | every signal pin on the edge, layer, order and pitch of the pin order file | 0 departures over 428 pins | own check `pin_order`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| pin order | every signal pin on the edge, layer, order and pitch of the pin order file | 0 departures over 428 pins | own check `pin_order`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 | scan chains | eight, balanced within 5% | 972 to 979 flops, 7,825 of 8,013 scan flops (the rest are TAP and spare flops); no chain starts or ends behind a clock gate | floorplan check in `make ci` at commit e7b2e1e |
-| scan shift through eight chains | every chain shifts | pass, spread 0.72%, netlist SHA-256 in the report | own check `scan_shift`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| scan shift through eight chains | every chain shifts | pass, spread 0.72%, netlist SHA-256 in the report | own check `scan_shift`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 | memory faults on RTL and the final netlist | a stuck macro bit fails only its bank in BIST_STATUS; a corrupted template word raises the parity flag with the specified outcome | pass on the RTL and on the final netlist | own checks `memory_fault_rtl` and `memory_fault`, same run (runs/own_check_failures.rst) |
-| register clock skew and macro lead | at most 0.40 ns at slow; lead 0.3 to 0.5 ns | could not run: a clock buffer that the global route's clock-mouth step left without a load has no parasitics (missed, open); by hand on the same layout with placement estimates, 0.445 ns and leads 0.355 to 0.441 ns (not the check as the flow runs it); 0.800 ns in the fourth clean run | own check `clock_skew`, fifth clean `make signoff` of commit b304ddd (runs/fifth_clean_run.rst) |
+| register clock skew and macro lead | at most 0.40 ns at slow; lead 0.3 to 0.5 ns | 0.401 ns, leads 0.387 to 0.564 ns with template banks 1, 2 and 3 over 0.5 ns (missed, open); 0.352 ns and leads 0.375 to 0.478 ns at global route with placement estimates; the check could not run in the fifth clean run | own check `clock_skew`, sixth clean `make signoff` of commit 40e3c97 (runs/sixth_clean_run.rst) |
 
 Every own check was seen to fail on a bad input (runs/own_check_failures.rst).
 
@@ -174,31 +176,37 @@ Closed:
 - Setup and hold after routing in the fifth clean run: setup +0.198 ns at
   slow, hold +0.037 ns in shift at fast, every slack item passing, with the
   ECO aiming its repairs 0.4 ns above the clock.
+- Sign-off passes: the sixth clean `make signoff` (commit 40e3c97,
+  runs/sixth_clean_run.rst), from a fresh clone with nothing set on the
+  command line, ended in SIGNOFF PASS in 3 h 36 min, with setup +0.030 ns,
+  hold +0.060 ns and no slew, load or fanout miss. The ECO upsizes every
+  driver above 80% of its load limit on the extracted wires before its
+  repairs (43 in that run): a neighbour routed again beside an unchanged net
+  had taken the fifth run's one load miss from 83% to 100.4% of its limit
+  (runs/eco_trial.rst, seventh trial).
+- The global route hangs each mouth buffer from the tree near its own mouth
+  and balances the clock gates again, so no bank's read registers sit behind
+  three mouth buffers in a row; sign-off's clocks check passes 27 of 27
+  items (runs/clock_tree.rst).
 
 Open (each sign-off miss is in signoff/pending):
 
-- No full run has passed sign-off, so release 1.0 has not been made. The
-  fifth clean run failed on one item class alone, electrical.
-- One load miss: `_161428_/Y`, an `sg13g2_inv_1` driving one
-  `sg13g2_o21ai_1` about 1.1 mm away, at 301.2 fF for 300 fF at slow. The
-  ECO's sizing pass on the extracted wires read no miss before its route and
-  counted this one after it; the ECO has no load step after its last route,
-  and its upsizing has no margin for the wires that its route changes.
-- Register clock skew and macro lead: the own check `clock_skew` could not
-  run on the fifth clean run, because the global route's clock-mouth step
-  left `clkbuf_1_0_2_capture_banks[0].u_arbiter.clk` (size 16) driving no
-  load, so it has no parasitics. Commit 85b8c68 removes such buffers (19 on
-  the fourth clean run's tree at global route); it has not run in a full
-  flow. By hand with placement estimates the layout reads 0.445 ns against
-  the specification's 0.40 ns, with every macro lead inside 0.3 to 0.5 ns
-  (runs/fifth_clean_run.rst, runs/clock_tree.rst).
-- The ECO's own shift-mode hold view left five TAP state registers at
-  -0.016 to -0.004 ns after its route, where sign-off's shift-mode timing
-  meets hold (+0.037 ns); the two views count the ports differently.
-- Run time: the fifth clean run took 3 h 51 min from start to verdict, the
-  flow steps 2 h 19 min by their logs (detailed route 37 min, ECO 51 min),
-  sign-off 82 min, on 8 threads beside a 4-thread ECO trial and a CI run for
-  its first 1 h 50 min.
+- Release 1.0 has not been made: it needs `signoff run --release` from a
+  fresh clone of the release commit, which takes a full flow and sign-off
+  (about 3 h 40 min) and did not fit in the time left after the sixth run.
+- Register clock skew and macro lead: the own check `clock_skew` read
+  0.401 ns against the specification's 0.40 ns on the sixth clean run's
+  final SPEF, and template banks 1, 2 and 3 lead their read registers by
+  0.564, 0.503 and 0.519 ns against at most 0.5 ns. The global route
+  balances on placement estimates (0.352 ns, leads 0.375 to 0.478 ns), and
+  the routed wires took more than the margin that leaves
+  (runs/sixth_clean_run.rst, runs/clock_tree.rst).
+- Setup margin: the ECO's route took back 0.32 ns of its repairs'
+  +0.352 ns in the sixth clean run, leaving +0.030 ns at sign-off.
+- Run time: the sixth clean run took 3 h 36 min from start to verdict, the
+  flow steps 2 h 6 min by their logs (detailed route 43 min, ECO 38 min),
+  sign-off 81 min, on 8 threads beside an ECO trial, a sign-off run and a CI
+  run for parts of it.
 - The cell count is about twice the plan's estimate at the lane count built
   (runs/trial_synthesis.rst, runs/rtl_freeze.rst); runs/cell_breakdown.rst
   breaks it down by unit and cause.
