@@ -122,17 +122,16 @@ shift mode.
 The table gives the latency from each clock port to the mean arrival at the
 registers on that clock's port paths, with the largest distance of one of those
 registers from the mean. The figures are from sign-off's ``clocks`` check of the
-clean ``make signoff`` of commit 37f95c0, on extracted wires, and will be
-refreshed from the release run. In bist mode sign-off reports the same figures
-as in func.
+sixth clean ``make signoff`` (commit 40e3c97), the first to pass sign-off, on
+extracted wires. In bist mode sign-off reports the same figures as in func.
 
 =====  ========  ==============  =========  ============  =========  ===================
 mode   port      port registers  slow (ns)  typical (ns)  fast (ns)  spread at slow (ns)
 =====  ========  ==============  =========  ============  =========  ===================
-func   core_clk  497             3.161      2.007         1.363      0.462
-func   pclk      82              0.719      0.450         0.298      0.014
-func   tck       21              4.031      2.530         1.709      0.144
-shift  tck       600             3.688      2.343         1.595      0.487
+func   core_clk  494             3.402      2.162         1.466      0.229
+func   pclk      82              0.727      0.454         0.299      0.005
+func   tck       21              3.992      2.507         1.693      0.172
+shift  tck       597             3.848      2.439         1.655      0.316
 =====  ========  ==============  =========  ============  =========  ===================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
@@ -393,10 +392,9 @@ beginning with a line that names the layout that the table was read from.
 
 .. BEGIN PIN TABLE
 
-Written by ``scripts/pin_table.py`` from the routed layout of the timing ECO's
-first trial, which ran flow/eco.tcl of commit fedff3e on the routed database of
-the clean run of commit 37f95c0 (run record *Timing ECO on the routed database:
-first trial*). It lists 428 signal pins and 20 supply pins.
+Written by ``scripts/pin_table.py`` from the final layout of the sixth clean make
+signoff, commit 40e3c97 (run record *Sixth clean make signoff*), the first to
+pass sign-off. It lists 428 signal pins and 20 supply pins.
 
 ==================  =====  =========  ========  ========
 port                edge   layer      x (um)    y (um)
