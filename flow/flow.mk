@@ -35,7 +35,7 @@ floorplan-check: place
 	  --odb $(PLACED_ODB) --report $(FLOW_REPORTS)/floorplan_check.txt
 
 # CLOCK TREE, ROUTING AND FINISH
-.PHONY: cts grt route final views pin-table signoff
+.PHONY: cts grt route final views pin-table signoff release
 
 cts:
 	$(ORFS) cts
@@ -140,3 +140,11 @@ signoff: views
 	echo "own_checks_s $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES); \
 	cat $(CHECK_DIR)/own_checks.log $(STAGE_TIMES); \
 	exit $$status
+
+# RELEASE
+# The same run with sign-off's release bars in place of --record: nothing may
+# be open, and the record check compares the run's figures with the committed
+# runs/signoff.csv, which the clean run that preceded the release wrote.
+release:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff \
+	  SIGNOFF_FLAGS="-j 8 --release" SIGNOFF_OUT=$(BUILD)/signoff/release
