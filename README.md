@@ -33,7 +33,8 @@ load or fanout miss, and routing, lvs, antenna, drc, clocks, power and ir
 all passing. Of the own checks, every one passed but `clock_skew`, which
 read 0.401 ns against 0.40 ns, with three macros leading their read
 registers by up to 0.564 ns against 0.5 ns. Release 1.0 waits for
-`signoff run --release` from a fresh clone of the release commit.
+`make release` (sign-off with `--release`) from a fresh clone of the
+release commit.
 runs/signoff.csv holds the sixth run's figures. The figures below name the
 run that gave them.
 
@@ -250,7 +251,8 @@ database and the floorplan and scan check, in about 20 minutes. Other targets:
 | `make floorplan-check` | floorplan and scan targets on the placed database |
 | `make own-checks` | the project's own checks on the final database |
 | `make pin-table PIN_TABLE_LAYOUT="..."` | the pin table of the integration notes, read from the final database (`PIN_TABLE_ODB`) and naming the layout given |
-| `make signoff` | the whole flow to the filled GDS, the views, sign-off and the own checks; sign-off records its figures in runs/signoff.csv, and build/stage_times.txt gets each step's time. The fourth clean run's steps took 2 h 59 min by their logs (detailed route 50 min, ECO 75 min with four routes); the third clean run's sign-off took 83 minutes, and the fourth's had run 70 minutes when it was landed |
+| `make signoff` | the whole flow to the filled GDS, the views, sign-off and the own checks; sign-off records its figures in runs/signoff.csv, and build/stage_times.txt gets each step's time. The sixth clean run took 3 h 36 min from start to verdict: flow steps 2 h 6 min by their logs (detailed route 43 min, ECO 38 min), sign-off 81 min (runs/sixth_clean_run.rst) |
+| `make release` | the same run with sign-off's release bars (`--release`) in place of `--record`, into `build/signoff/release`: nothing may be open, and the record check compares the run's figures with the committed runs/signoff.csv; not yet run from a clean clone |
 
 `FLOW_VARIANT` names the flow's folders under `build/flow`, `FLOW_THREADS`
 sets the threads (8 by default), and `SIGNOFF_OUT` and `CHECK_DIR` move the
