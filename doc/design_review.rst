@@ -96,7 +96,8 @@ Plan review
        frozen at RTL freeze.
      - floorplan check in CI, global and detailed route of the full design
        (runs/channel_logic.rst), sign-off's routing and lvs checks of the
-       fifth clean run (runs/fifth_clean_run.rst)
+       fifth and sixth clean runs (runs/fifth_clean_run.rst,
+       runs/sixth_clean_run.rst)
    * - R10
      - Template init on eight banks a cycle (about 75 mW) and BIST on 14
        macros (about 132 mW) drew more than the 40 to 70 mW workload, so a grid
@@ -153,7 +154,10 @@ f878e90), the fifth clean ``make signoff`` (commit b304ddd) routed to 0
 violations after 12 passes, each of the ECO's routes ended at 0, and
 sign-off's routing (6 of 6 items), lvs (10 of 10), antenna and drc checks
 passed (runs/fifth_clean_run.rst). R9 is closed: the channels and the bus
-route clean at sign-off.
+route clean at sign-off. The sixth clean ``make signoff`` (commit 40e3c97),
+the first to end in SIGNOFF PASS, routed to 0 violations after 13 passes,
+and its routing (6 of 6 items) and lvs (10 of 10) checks passed again
+(runs/sixth_clean_run.rst).
 
 For R10 the routed design of the first sign-off run dropped 1.44% on VDD with
 the BIST run's activity (76.5 mW, typical corner), under the 1.6% limit, and

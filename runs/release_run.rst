@@ -175,3 +175,18 @@ the east column, 1.3 to 1.7 mm away.
 The hold misses are at input ports. The flow repairs hold only in its own
 constraints (scan_mode at 0) and on estimated wires; sign-off times the
 ports in each mode against the register nearest the mean clock arrival.
+
+First clean run to pass sign-off
+--------------------------------
+
+The sixth clean ``make signoff``, from a fresh clone of commit 40e3c97 with
+nothing set on the command line, ended in SIGNOFF PASS (29 passed; not
+applicable: frozen, rebuilt, levels, faults, record) in 3 h 36 min from
+start to verdict: setup +0.030 ns at slow, hold +0.060 ns at fast, no slew,
+load or fanout miss, 0 router violations, lvs 10 of 10, no antenna net, drc
+0, 105.14 mW and 0.699% static drop over the workload's peak window, 70,697
+placed cells. Every own check passed but ``clock_skew`` (0.401 ns against
+0.40 ns; three macro leads up to 0.564 ns against 0.5 ns). Its record is
+runs/sixth_clean_run.rst, and runs/signoff.csv holds its figures. No run
+with sign-off's release bars (``make release``) has been made from a clean
+clone yet.
