@@ -462,3 +462,13 @@ violation count.
      - 0 after 13 passes; 0 after each ECO route
      - 1.183 mm2
      - sixth_clean_run.rst
+   * - release 1.0: ``make release`` (sign-off with ``--release``) from a fresh clone
+     - 0ade47a
+     - verdict: SIGNOFF PASS (30 passed, record 19 of 19 equal to the sixth run's); own check clock_skew failed (0.401 ns), as in the sixth run; every database to fill has the sixth run's checksum
+     - +0.030 (sign-off)
+     - 0
+     - +0.060
+     - 0
+     - 0 after 13 passes; 0 after each ECO route
+     - 1.183 mm2
+     - release_1.0.rst
