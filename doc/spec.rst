@@ -361,7 +361,10 @@ The targets after routing, at the slow corner in func mode, are a register
 skew of at most 0.40 ns over every ``core_clk`` register, gated lanes and
 banks included, and a lead of 0.3 to 0.5 ns at every macro.
 ``scripts/check_clock_skew.py`` measures both on the final layout with its
-extracted wires.
+extracted wires. The global route balances both on placement estimates,
+and the timing ECO on the routed database balances them once more on the
+extracted wires: a delay cell at the clock buffer of a macro that leads by too
+much, and at the clock pin of each register that runs before the rest.
 
 Resets
 ------

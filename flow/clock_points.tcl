@@ -38,6 +38,17 @@ proc delay_in_front {inst pin_name cell prefix} {
     -buffer_name $name -net_name ${name}_net
 }
 
+# A pin's name for the STA, from its database terminal.
+proc pin_name {iterm} {
+  return [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# Late clock arrival at a pin at the slow corner, in seconds.
+proc late_arrival {pin_name} {
+  set arrival [get_property [sta::find_pin $pin_name] arrival_max_rise]
+  return [expr {$arrival eq "" ? "" : $arrival * 1e-9}]
+}
+
 # A buffer, an inverter or a delay cell.
 proc repeater {inst} {
   return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
@@ -205,4 +216,34 @@ proc read_registers {inst} {
     }
   }
   return $pins
+}
+
+# How long a macro's clock leads the mean of its read registers' clocks, in
+# seconds, or "" where it has no clock or no timed read register.
+proc macro_lead {inst} {
+  set clock [$inst findITerm A_CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+  set reads [lsearch -all -inline -not -exact [lmap pin [read_registers $inst] {late_arrival $pin}] ""]
+  set own [late_arrival [pin_name $clock]]
+  if {![llength $reads] || $own eq ""} { return "" }
+  return [expr {[tcl::mathop::+ {*}$reads] / [llength $reads] - $own}]
+}
+
+# One round of delay cells in front of the clock buffer of each macro that
+# leads its read registers by more than the given time, towards the tree
+# stage's 0.4 ns; the number of cells put in.
+proc delay_leading_macros {most prefix} {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set lead [macro_lead $inst]
+    if {$lead eq "" || $lead <= $most} continue
+    set driver [[[$inst findITerm A_CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [delay_cell [expr {$lead - 0.4e-9}]]
+    if {$cell eq ""} continue
+    delay_in_front [$driver getInst] A $cell $prefix
+    incr changed
+  }
+  return $changed
 }

@@ -169,6 +169,16 @@ export ECO_LOAD_SHARE ?= 0.8
 export ECO_WIRE_SCALE ?= 1.35
 export ECO_HOLD_MARGIN ?= 0.1
 export ECO_ROUNDS ?= 1
+# The stage balances the clock again on the extracted wires (eco.tcl): a macro
+# leading its read registers by more than ECO_LEAD_MOST ns takes a delay cell
+# at its clock buffer, and registers before the densest ECO_SKEW_WINDOW ns of
+# register clock arrivals take one at their clock pins. Both are read on late
+# arrivals at slow, which carry the constraints' 5% late derate and so read
+# 5% above the own check clock_skew's midway arrivals: 0.5 and 0.38 here are
+# 0.476 and 0.362 ns there, against the specification's 0.5 and 0.40 ns. The
+# margins are for the wires that the stage's own route changes.
+export ECO_LEAD_MOST ?= 0.5
+export ECO_SKEW_WINDOW ?= 0.38
 
 # FINISH
 # The spare cells' supply pins are tied after routing (finish.tcl).
@@ -190,6 +200,6 @@ $(stage_results)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(
   $(FLOW_DIR)/clock_points.tcl $(PROJECT_ROOT)/constraints/flow.sdc
 $(stage_results)/5_1_grt.odb: $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/route_check.tcl \
   $(FLOW_DIR)/bus_guides.tcl $(FLOW_DIR)/clock_points.tcl
-$(stage_results)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_shift.tcl \
+$(stage_results)/5_3_fillcell.odb: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/clock_points.tcl \
   $(FLOW_DIR)/decap_routed.tcl $(PROJECT_ROOT)/constraints/shift.sdc $(PROJECT_ROOT)/constraints/common.sdc
 $(stage_results)/6_1_fill.odb: $(FLOW_DIR)/finish.tcl

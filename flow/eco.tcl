@@ -368,6 +368,81 @@ proc near_limit_pins {nets share} {
   return [lsort -unique $names]
 }
 
+# CLOCK ON THE EXTRACTED WIRES
+# The global route balances the clock on placement estimates, and the routed
+# wires move it: in the sixth clean run, template banks 0 to 3's read
+# registers came out 0.04 to 0.07 ns later on the final extraction than on
+# the global route's estimate, so that template banks 1, 2 and 3 led them by
+# 0.564, 0.503 and 0.519 ns against at most 0.5 ns, and one context tracker
+# register at 3.067 ns, 0.025 ns before any other, set register skew at
+# 0.401 ns against 0.40 ns. Here, on the extracted wires at slow:
+# - a macro that leads its read registers by more than ECO_LEAD_MOST gets a
+#   delay cell in front of its clock buffer, towards 0.4 ns, as at the
+#   global route, where the limit is 0.5 ns too;
+# - the core clock's register clock pins are sorted by arrival, the window of
+#   ECO_SKEW_WINDOW that holds the most of them is found (the later one where
+#   two hold as many), and each register that runs before it gets a delay
+#   cell in front of its clock pin. Registers after the window are counted,
+#   and left as they are.
+# Arrivals are late ones, with the constraints' 5% late derate, as at the
+# global route; config.mk gives the limits in the own check's terms.
+source $::env(FLOW_DIR)/clock_points.tcl
+proc register_arrivals {} {
+  set found {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set arrival [late_arrival [get_full_name $pin]]
+    if {$arrival ne ""} { lappend found [list $pin $arrival] }
+  }
+  return [lsort -real -index 1 $found]
+}
+proc clock_figures {stage} {
+  set arrivals [register_arrivals]
+  eco_figure ${stage}_register_skew_ns [format %.3f [expr {([lindex $arrivals end 1] - [lindex $arrivals 0 1]) * 1e9}]]
+  set leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [set lead [macro_lead $inst]] ne ""} { lappend leads $lead }
+  }
+  eco_figure ${stage}_macro_lead_least_ns [format %.3f [expr {[tcl::mathfunc::min {*}$leads] * 1e9}]]
+  eco_figure ${stage}_macro_lead_most_ns [format %.3f [expr {[tcl::mathfunc::max {*}$leads] * 1e9}]]
+}
+proc delay_early_registers {window prefix} {
+  set arrivals [register_arrivals]
+  set count [llength $arrivals]
+  set best_first 0
+  set best_count 0
+  set last 0
+  for {set first 0} {$first < $count} {incr first} {
+    set low [lindex $arrivals $first 1]
+    while {$last < $count && [lindex $arrivals $last 1] <= $low + $window} { incr last }
+    if {$last - $first >= $best_count} {
+      set best_first $first
+      set best_count [expr {$last - $first}]
+    }
+  }
+  set low [lindex $arrivals $best_first 1]
+  set cells 0
+  foreach entry [lrange $arrivals 0 [expr {$best_first - 1}]] {
+    lassign $entry pin arrival
+    set cell [delay_cell [expr {$low - $arrival + 0.03e-9}]]
+    if {$cell eq ""} { set cell [lindex $::delay_cells 0] }
+    delay_in_front [sta::sta_to_db_inst [get_cells -of_objects $pin]] CLK $cell $prefix
+    utl::info FLW 968 [format "Delay cell %s in front of %s at %.3f ns, %.3f ns before the window" \
+      $cell [get_full_name $pin] [expr {$arrival * 1e9}] [expr {($low - $arrival) * 1e9}]]
+    incr cells
+  }
+  set late [expr {$count - $best_first - $best_count}]
+  if {$late} { utl::warn FLW 969 "$late register clock pins after the window of [expr {$window * 1e9}] ns, left as they are" }
+  return [list $cells $late]
+}
+proc balance_clock {round} {
+  clock_figures round_${round}_clock_before
+  eco_figure round_${round}_macro_clock_cells [delay_leading_macros [expr {$::env(ECO_LEAD_MOST) * 1e-9}] eco_clock_macro]
+  lassign [delay_early_registers [expr {$::env(ECO_SKEW_WINDOW) * 1e-9}] eco_clock_register] cells late
+  eco_figure round_${round}_register_clock_cells $cells
+  eco_figure round_${round}_registers_after_window $late
+}
+
 # REPAIR
 # The incremental global router keeps the routes of the nets that stay and
 # routes the ones that change. Buffer removal is skipped: in a trial it took
@@ -383,6 +458,7 @@ proc repair {round drc_report} {
   eco_timing round_${round}_near_limit_sized
   global_route -start_incremental -allow_congestion
   eco_figure round_${round}_moved_off_supply_stacks [move_off_stacks $drc_report]
+  balance_clock $round
   # Sizing and pin swaps first, with the source of parasitics set to the
   # detailed routes: a net whose driver or loads change keeps its extracted
   # wire, or takes the incremental global route's estimate where the router
@@ -547,6 +623,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   extract_routes $routed_odb
   read_routes
   eco_timing round_${round}_routed
+  clock_figures round_${round}_routed_clock
   shift_offsets
   eco_figure round_${round}_routed_shift_hold_misses $::shift_misses
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $::shift_misses == 0 &&

@@ -147,10 +147,6 @@ proc mouth_point {zone} {
   return [list [expr {$x / double($dbu)}] [expr {($y_low + $y_high) / 2.0 / $dbu}]]
 }
 
-proc pin_name {iterm} {
-  return [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-}
-
 # Clock sinks (register, clock gate and macro clock pins) below a net, through
 # buffers, inverters and delay cells.
 proc clock_sinks {net} {
@@ -161,11 +157,6 @@ proc clock_sinks {net} {
     }
   }
   return $sinks
-}
-# Late clock arrival at a pin at the slow corner, in seconds.
-proc late_arrival {pin_name} {
-  set arrival [get_property [sta::find_pin $pin_name] arrival_max_rise]
-  return [expr {$arrival eq "" ? "" : $arrival * 1e-9}]
 }
 set core_clock_net [[[$block findInst u_core_clock_mux.u_mux] findITerm X] getNet]
 
@@ -408,22 +399,7 @@ utl::info FLW 967 [format "Clock gates: %d delay cells in front of them; free re
 # cells in front of its clock buffer, towards the tree stage's 0.4 ns.
 set macro_cells 0
 foreach round {1 2 3} {
-  set changed 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set clock [$inst findITerm A_CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    set reads [lsearch -all -inline -not -exact [lmap pin [read_registers $inst] {late_arrival $pin}] ""]
-    if {![llength $reads]} continue
-    set lead [expr {[tcl::mathop::+ {*}$reads] / [llength $reads] - [late_arrival [pin_name $clock]]}]
-    if {$lead <= 0.5e-9} continue
-    set driver [[$clock getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set cell [delay_cell [expr {$lead - 0.4e-9}]]
-    if {$cell eq ""} continue
-    delay_in_front [$driver getInst] A $cell clock_balance_macro
-    incr changed
-  }
+  set changed [delay_leading_macros 0.5e-9 clock_balance_macro]
   incr macro_cells $changed
   if {!$changed} break
   estimate_parasitics -placement

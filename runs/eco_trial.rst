@@ -393,3 +393,89 @@ Sign-off was not run on this trial. In the fifth clean run the ECO's SPEF
 after its route and sign-off's slow SPEF gave the miss's net the same total
 (0.266021, in units of 1.12 pF in both), so the ECO's load count after its
 route is the figure to read here.
+
+Eighth trial: the clock balanced again on the extracted wires
+-------------------------------------------------------------
+
+In the sixth clean run the own check ``clock_skew`` read 0.401 ns of register
+skew against 0.40 ns, and template banks 1, 2 and 3 led their read registers
+by 0.564, 0.503 and 0.519 ns against at most 0.5 ns. The same layout read
+0.352 ns and leads of 0.375 to 0.478 ns at global route, on placement
+estimates. Clock paths walked pin by pin on both (one read register and
+the clock pin of each template bank) show where the routed wires moved them:
+the read registers of template banks 0 to 3 came out 0.04 to 0.07 ns later,
+gained at the mouth buffers and in the read clock's own subtree, while the
+macros' clock pins moved by 0.035 ns at most. Register skew was set by two
+single registers: a context tracker register at 3.067 ns, 0.025 ns before
+any other, and a spare flop at 3.468 ns.
+
+The ECO now balances the clock once more on the extracted wires, before its
+sizing (``balance_clock`` in ``flow/eco.tcl``):
+
+- a macro that leads its read registers by more than ``ECO_LEAD_MOST``
+  (0.5 ns on late arrivals, as at global route) gets a delay cell in front
+  of its clock buffer, towards 0.4 ns (``delay_leading_macros``, now shared
+  with the global route stage in ``flow/clock_points.tcl``);
+- the core clock's register clock pins are sorted by late arrival, the
+  window of ``ECO_SKEW_WINDOW`` (0.38 ns) that holds the most of them is
+  found, and each register before it gets a delay cell at its clock pin.
+
+Late arrivals carry the constraints' 5% late derate and read 5% above the
+own check's midway arrivals, so 0.5 and 0.38 ns here are 0.476 and 0.362 ns
+there.
+
+The trial ran the fill-cell step with this change (before the pin-swap
+change below) on the sixth clean run's routed database at 6 threads, beside
+the release run, and then the flow's finish steps. The global route stage's refactor (the lead computed by the shared
+``macro_lead``) ran that stage's clock steps on the sixth run's tree with the
+same figures as the sixth run's log (14 mouth buffers, 7 gate delay cells, 4
+macro delay cells); that run was stopped before its global route.
+
+==================================  ================  ================
+figure                              sixth clean run   eighth trial
+==================================  ================  ================
+register skew, ECO's view, before   step absent       0.442 ns (late)
+macro leads, ECO's view, before     step absent       0.413 to 0.592 ns
+macro clock delay cells             step absent       5
+register clock delay cells          step absent       3
+setup after sizing, ECO's view      +0.401 ns         +0.401 ns
+setup, repairs' own view            +0.352 ns         +0.352 ns
+new cells                           181               189
+routes (violations, antennas)       (0, 14), (0, 0)   (0, 19), (0, 3),
+                                                      (0, 0)
+setup after the route, extracted    +0.030 ns         -0.002 ns
+hold after the route                +0.060 ns         +0.056 ns
+register skew after the route       not measured      0.383 ns (late)
+macro leads after the route         not measured      0.362 to 0.494 ns
+own check clock_skew, final SPEF    0.401 ns (FAIL)   0.345 ns (PASS)
+own check macro leads               0.387 to 0.564    0.338 to 0.459
+==================================  ================  ================
+
+The own check ran on the trial's ``6_final.odb`` and ``6_final.spef`` with
+the command of ``make own-checks`` (``scripts/check_clock_skew.py``), in a
+scratch folder: register arrivals 3.125 to 3.470 ns, every lead inside 0.3 to
+0.5 ns. Sign-off was not run on this trial.
+
+The setup miss of -0.002 ns is on the path that set the sixth run's margin
+(+0.030 ns there), from ``u_context_tracker.stage_select[53]`` to
+``u_context_tracker.pending[460]``, through a size-1 AOI cell driving 89 fF
+over 320 um with a 1.8 ns slew. The ECO never resized or moved a cell of
+that path, in either run; its clock cells are not on it. Its sizing step had
+read every path at +0.401 ns or more, so the repairs after it left the path
+alone. Timing the trial's routed database (SPEF read, then the sizing of the
+stage repeated at 2 threads):
+
+==============================================  ===========  ============
+view                                            own view     extraction
+                                                             read again
+==============================================  ===========  ============
+sizing with pin swaps (the stage as it was)     +0.401 ns    +0.120 ns
+sizing without pin swaps                        +0.079 ns    +0.079 ns
+==============================================  ===========  ============
+
+With pin swaps, the path's AOI net read 76 fF in the sizing's view against
+89 fF extracted: a net whose loads swap pins is estimated again on its
+routed wire with the fitted layer values, which are a mean over all nets,
+and on a net with 1.5 to 1.8 ns slews the difference is worth 0.3 ns. The
+earlier runs' "route took back 0.3 ns of the repairs" (third to sixth clean
+runs) is this view, not the route.
