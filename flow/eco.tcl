@@ -459,15 +459,23 @@ proc repair {round drc_report} {
   global_route -start_incremental -allow_congestion
   eco_figure round_${round}_moved_off_supply_stacks [move_off_stacks $drc_report]
   balance_clock $round
-  # Sizing and pin swaps first, with the source of parasitics set to the
+  # Sizing first, with the source of parasitics set to the
   # detailed routes: a net whose driver or loads change keeps its extracted
   # wire, or takes the incremental global route's estimate where the router
   # routes it again, in place of a Steiner tree. The Steiner tree missed a
   # 92 fF route of the context tracker by enough to hide a 0.4 ns miss in
   # the third clean run.
+  # Pins are not swapped here. A net whose loads swap pins is estimated again
+  # on its routed wire with the fitted layer values, which read a context
+  # tracker net at 76 fF where the extraction gives 89 fF. On the sixth
+  # clean run's routes with this stage's clock cells, the sizing with pin
+  # swaps read +0.401 ns in its own view and +0.120 ns on the extraction read
+  # again over the same cells, and that path, left alone by the repairs
+  # after it, ended the route at -0.002 ns. Without pin swaps both read
+  # +0.079 ns, and the repairs below see the path as it is.
   est::set_parasitics_src detailed_routing
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
-    -skip_buffering -skip_gate_cloning -verbose
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -verbose
   eco_figure round_${round}_upsized_for_load [upsize_overloaded]
   eco_timing round_${round}_sized
   # Buffers then go in on the scaled estimates.

@@ -479,3 +479,39 @@ routed wire with the fitted layer values, which are a mean over all nets,
 and on a net with 1.5 to 1.8 ns slews the difference is worth 0.3 ns. The
 earlier runs' "route took back 0.3 ns of the repairs" (third to sixth clean
 runs) is this view, not the route.
+
+Ninth trial: no pin swaps in the sizing on the extracted wires
+--------------------------------------------------------------
+
+The sizing on the extracted wires no longer swaps pins (``-skip_pin_swap``).
+The trial ran the fill-cell step with that change and the eighth trial's
+clock step on the sixth clean run's routed database, at 6 threads, beside the
+release run:
+
+==================================  ================  ================
+figure                              eighth trial      ninth trial
+==================================  ================  ================
+setup after sizing, ECO's view      +0.401 ns         +0.277 ns
+setup, repairs' own view            +0.352 ns         +0.287 ns
+new cells                           189               203
+routes (violations, antennas)       (0, 19), (0, 3),  (0, 16), (0, 2),
+                                    (0, 0)            (0, 0)
+setup after the route, extracted    -0.002 ns         +0.031 ns
+hold after the route                +0.056 ns         +0.060 ns
+own check clock_skew (ECO's SPEF)   0.345 ns (PASS)   0.344 ns (PASS)
+own check macro leads               0.338 to 0.459    0.336 to 0.458
+==================================  ================  ================
+
+The own check ran here on the stage's ``5_3_fillcell.odb`` with the ECO's
+last extraction (``eco/nominal.spef``); on the eighth trial that pair and the
+finished ``6_final.odb`` with ``6_final.spef`` gave the same figures.
+
+The sizing's view is now honest, but the repairs after it still read
++0.287 ns where the route gave +0.031 ns, on the same corridor: the worst
+path, ``u_context_tracker.stage_select[53]`` to ``u_context_tracker.overrun``,
+runs through the same size-1 AOI cell, now at 102 fF and a 2.0 ns slew, and
+a size-1 NAND4 at 78 fF and 1.5 ns. The repairs with buffers judge changed
+nets on scaled Steiner estimates, and on these edges the estimate's error
+is larger than the margin. On this trial's routes, 170 drivers have a slew
+over 1.0 ns at slow on a path within 1.0 ns of its clock, 32 of them over
+1.5 ns.
