@@ -154,7 +154,10 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 # extracted wires left it (+0.072 to -0.091 ns) and 0.19 ns below the repair on
 # estimates (+0.095 ns), so the repairs aimed 0.3 ns above the clock. In the
 # fourth clean run the route took back 0.25 ns of the repair's +0.275 ns
-# (+0.024 ns after it), so they aim 0.4 ns above it.
+# (+0.024 ns after it), so they aim 0.4 ns above it. Most of that loss was
+# the repairs' own view, not the route (runs/eco_trial.rst, eighth to tenth
+# trials): pin swaps judged on re-estimated nets, and slow edges on which a
+# few femtofarads of estimate error are worth tenths of a nanosecond.
 export ECO_SETUP_MARGIN ?= 0.4
 # A net that takes antenna diodes in the ECO is routed again with a branch to
 # each: a buffer's net went from 88% of its load limit on the routed
@@ -166,6 +169,12 @@ export ECO_DIODE_LOAD_SHARE ?= 0.8
 # a neighbour was routed again beside it; on that run's routed database, 54
 # drivers stand above 80%, 16 above 90%.
 export ECO_LOAD_SHARE ?= 0.8
+# Drivers with a slew over ECO_SLEW_MOST ns at slow on the extracted wires, on
+# paths within ECO_SLEW_SLACK ns of their clock, take the next drive strength
+# before any repair (eco.tcl). On the ninth ECO trial's routes 170 drivers
+# stand there, 32 of them over 1.5 ns.
+export ECO_SLEW_MOST ?= 1.0
+export ECO_SLEW_SLACK ?= 1.0
 export ECO_WIRE_SCALE ?= 1.35
 export ECO_HOLD_MARGIN ?= 0.1
 export ECO_ROUNDS ?= 1

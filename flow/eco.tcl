@@ -351,6 +351,32 @@ proc upsize_near_limit {share} {
   file delete $::eco_dir/near_limit.spef
   return $resized
 }
+# Slow edges on the extracted wires. In the sixth clean run and in two trials
+# on its routes, the worst path after the route ran through a size-1 AOI cell
+# driving 89 to 102 fF over 320 um with a 1.8 to 2.0 ns slew, which the
+# repairs had read 0.25 to 0.3 ns better than the extraction after the route
+# did: on such an edge a few femtofarads of estimate error are worth tenths
+# of a nanosecond. So, while every routed net carries its extracted wire,
+# each driver whose slew at slow is over ECO_SLEW_MOST ns on a path within
+# ECO_SLEW_SLACK ns of its clock takes the next drive strength before the
+# repairs; the true wires are read again after that.
+proc slow_edge_pins {slew most_slack} {
+  set names {}
+  foreach pin [get_pins -hierarchical -filter "direction==output"] {
+    set value [get_property $pin slew_max]
+    if {$value eq "" || $value <= $slew} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack > $most_slack} continue
+    lappend names [get_full_name $pin]
+  }
+  return $names
+}
+proc upsize_slow_edges {slew most_slack} {
+  set resized [upsize_pins [slow_edge_pins $slew $most_slack]]
+  estimate_parasitics -placement
+  read_routes
+  return $resized
+}
 # Driver pins of the given nets whose load exceeds the given share of their
 # limit, from the STA's own report for each net. Database names keep the
 # escapes that the STA's pattern needs.
@@ -455,6 +481,7 @@ proc repair {round drc_report} {
   set offsets [shift_offsets]
   eco_figure round_${round}_shift_hold_endpoints [dict size $offsets]
   eco_figure round_${round}_upsized_near_load_limit [upsize_near_limit $::env(ECO_LOAD_SHARE)]
+  eco_figure round_${round}_upsized_slow_edges [upsize_slow_edges $::env(ECO_SLEW_MOST) $::env(ECO_SLEW_SLACK)]
   eco_timing round_${round}_near_limit_sized
   global_route -start_incremental -allow_congestion
   eco_figure round_${round}_moved_off_supply_stacks [move_off_stacks $drc_report]

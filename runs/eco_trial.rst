@@ -515,3 +515,42 @@ nets on scaled Steiner estimates, and on these edges the estimate's error
 is larger than the margin. On this trial's routes, 170 drivers have a slew
 over 1.0 ns at slow on a path within 1.0 ns of its clock, 32 of them over
 1.5 ns.
+
+Tenth trial: slow edges upsized on the extracted wires
+------------------------------------------------------
+
+Before any repair, while every routed net carries its extracted wire, each
+driver whose slew at slow is over ``ECO_SLEW_MOST`` (1.0 ns) on a path
+within ``ECO_SLEW_SLACK`` (1.0 ns) of its clock now takes the next drive
+strength (``upsize_slow_edges`` in ``flow/eco.tcl``); the extracted wires are
+read again after it. The trial ran the fill-cell step with this, the clock
+step and the sizing without pin swaps, on the sixth clean run's routed
+database at 6 threads, in 56 minutes (3,345 s by its log):
+
+==================================  ================  ================  ================
+figure                              sixth clean run   ninth trial       tenth trial
+==================================  ================  ================  ================
+drivers upsized near load limit     43                43                43
+drivers upsized on slow edges       step absent       step absent       123
+setup before the sizing, extracted  -0.627 ns         -0.627 ns         -0.609 ns
+setup after sizing, ECO's view      +0.401 ns         +0.277 ns         +0.292 ns
+setup, repairs' own view            +0.352 ns         +0.287 ns         +0.366 ns
+new cells                           181               203               203
+nets that took diodes               124               not read          162
+nets rerouted                       889               not read          1,208
+routes (violations, antennas)       (0, 14), (0, 0)   (0, 16), (0, 2),  (0, 28), (0, 6),
+                                                      (0, 0)            (0, 0)
+setup after the route, extracted    +0.030 ns         +0.031 ns         **+0.166 ns**
+hold after the route                +0.060 ns         +0.060 ns         +0.054 ns
+slew and load misses after          0                 0                 0
+shift-mode hold misses after        0                 0                 0
+own check clock_skew (ECO's SPEF)   0.401 ns (FAIL)   0.344 ns (PASS)   0.346 ns (PASS)
+own check macro leads               0.387 to 0.564    0.336 to 0.458    0.343 to 0.457
+==================================  ================  ================  ================
+
+The sixth clean run's column is that run's ECO report and its final own
+check. The trials' own checks ran on the stage's database and the ECO's last
+extraction, as above. The route now gives up 0.20 ns of the repairs' view
+where it gave up 0.32 ns. The stage's route has more to do (1,208 nets, three
+routes) and took 56 minutes at 6 threads, against 38 minutes at 8 threads
+in the sixth run.
