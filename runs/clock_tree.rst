@@ -310,3 +310,18 @@ SPEF the own check read 0.401 ns, with the free registers from 3.067 to
 registers by 0.564, 0.503 and 0.519 ns: the routed wires took more than the
 0.05 ns that the balance on estimates leaves inside each bound. Sign-off's
 clocks check passed 27 of 27 items.
+
+The timing ECO on the routed database now balances the clock once more on
+the extracted wires, after the route has moved it (commit ff61072,
+runs/eco_trial.rst, eighth to tenth trials). The stage adds a delay cell at
+the clock buffer of each macro that leads by more than 0.5 ns on late
+arrivals (0.476 ns on the own check's midway arrivals). It also adds one at
+the clock pin of each register before the densest 0.38 ns of register clock
+arrivals. On the sixth clean run's routes this put 5 delay cells at macro
+clock buffers and 3 at register clock pins. The own check then read:
+
+- 0.345 ns on the final SPEF, with every lead inside 0.338 to 0.459 ns
+  (eighth trial);
+- 0.346 ns and 0.343 to 0.457 ns with the tenth trial's ECO.
+
+No clean run has routed this yet.

@@ -79,7 +79,7 @@ below name the run that gave them.
 | scan chains | eight, balanced within 5% | 972 to 979 flops, 7,825 of 8,013 scan flops (the rest are TAP and spare flops); no chain starts or ends behind a clock gate | floorplan check in `make ci` at commit e7b2e1e |
 | scan shift through eight chains | every chain shifts | pass, spread 0.72%, netlist SHA-256 in the report | own check `scan_shift`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
 | memory faults on RTL and the final netlist | a stuck macro bit fails only its bank in BIST_STATUS; a corrupted template word raises the parity flag with the specified outcome | pass on the RTL and on the final netlist | own checks `memory_fault_rtl` and `memory_fault`, same run (runs/own_check_failures.rst) |
-| register clock skew and macro lead | at most 0.40 ns at slow; lead 0.3 to 0.5 ns | 0.401 ns, leads 0.387 to 0.564 ns with template banks 1, 2 and 3 over 0.5 ns (missed, open); 0.352 ns and leads 0.375 to 0.478 ns at global route with placement estimates; the check could not run in the fifth clean run | own check `clock_skew`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| register clock skew and macro lead | at most 0.40 ns at slow; lead 0.3 to 0.5 ns | 0.401 ns, leads 0.387 to 0.564 ns with template banks 1, 2 and 3 over 0.5 ns (missed, open); with the ECO's clock step of commit ff61072 on the same routes, 0.345 ns and leads 0.338 to 0.459 ns on the final SPEF, not yet in a clean run | own check `clock_skew`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst); ECO trials on the sixth clean run's routes (runs/eco_trial.rst, eighth and tenth trials) |
 
 Every own check was seen to fail on a bad input (runs/own_check_failures.rst).
 
@@ -185,6 +185,10 @@ Closed:
   repairs (43 in that run): a neighbour routed again beside an unchanged net
   had taken the fifth run's one load miss from 83% to 100.4% of its limit
   (runs/eco_trial.rst, seventh trial).
+- The ECO balances the clock again on the extracted wires, sizes without
+  pin swaps and upsizes slow edges on near-critical paths (commits ff61072,
+  b02cade, 267ee0e). Each was tried on the sixth clean run's routes
+  (runs/eco_trial.rst, eighth to tenth trials).
 - Release 1.0 (commit 0ade47a, runs/release_1.0.rst): `make release` from a
   fresh clone ended in SIGNOFF PASS with `--release`. Its record check
   compared all 17 figures with runs/signoff.csv and found them equal. The
@@ -197,14 +201,24 @@ Closed:
 Open (each sign-off miss is in signoff/pending):
 
 - Register clock skew and macro lead: the own check `clock_skew` read
-  0.401 ns against the specification's 0.40 ns on the sixth clean run's
-  final SPEF, and template banks 1, 2 and 3 lead their read registers by
-  0.564, 0.503 and 0.519 ns against at most 0.5 ns. The global route
-  balances on placement estimates (0.352 ns, leads 0.375 to 0.478 ns), and
-  the routed wires took more than the margin that leaves
-  (runs/sixth_clean_run.rst, runs/clock_tree.rst).
-- Setup margin: the ECO's route took back 0.32 ns of its repairs'
-  +0.352 ns in the sixth clean run, leaving +0.030 ns at sign-off.
+  0.401 ns against the specification's 0.40 ns in release 1.0 (the sixth
+  clean run's layout), and template banks 1, 2 and 3 lead their read
+  registers by 0.564, 0.503 and 0.519 ns against at most 0.5 ns. The global
+  route balances on placement estimates (0.352 ns, leads 0.375 to 0.478 ns),
+  and the routed wires took more than the margin that leaves. The ECO now
+  balances the clock again on the extracted wires (commit ff61072). On the
+  sixth run's routes the check then read 0.345 to 0.346 ns, with leads 0.338
+  to 0.459 ns (runs/eco_trial.rst, eighth and tenth trials). No clean run
+  has included it yet, so the pending row stays.
+- Setup margin: +0.030 ns in release 1.0. The ECO's repairs had read
+  +0.352 ns, and most of the difference was their own view, not the route:
+  - pin swaps were judged on re-estimated nets;
+  - size-1 cells drove 1.8 to 2.0 ns edges, where a few femtofarads of
+    estimate error are worth tenths of a nanosecond.
+
+  Commits b02cade and 267ee0e size without pin swaps and upsize such
+  drivers first. On the same routes the ECO then ended its route at
+  +0.166 ns (tenth trial). No clean run has included it yet.
 - Run time: release 1.0 took 3 h 19 min from start to verdict, the flow
   steps 2 h 1 min by their logs (detailed route 42 min, ECO 35 min) and
   sign-off 70 min, on 8 threads beside ECO trials for most of it.
