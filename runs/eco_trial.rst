@@ -554,3 +554,17 @@ extraction, as above. The route now gives up 0.20 ns of the repairs' view
 where it gave up 0.32 ns. The stage's route has more to do (1,208 nets, three
 routes) and took 56 minutes at 6 threads, against 38 minutes at 8 threads
 in the sixth run.
+
+Sign-off's ``--only slack,electrical,clocks,antenna,parasitics`` then ran at
+6 threads on the tenth trial's finished layout (the flow's finish steps after
+the fill-cell step, same commit) and passed all five checks:
+
+- setup +0.166 ns at slow in func and bist (the same context tracker path);
+- hold +0.054 ns at fast in every mode;
+- electrical 28 of 28 items;
+- clocks 27 of 27 items, worst clock-pin slew 119.49 ps;
+- no antenna net;
+- parasitics 3 of 3 items.
+
+It is not a sign-off: routing, lvs, drc and the rest did not run on this
+layout.

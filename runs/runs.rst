@@ -472,3 +472,33 @@ violation count.
      - 0 after 13 passes; 0 after each ECO route
      - 1.183 mm2
      - release_1.0.rst
+   * - ECO trial: clock balanced again on the extracted wires, on the sixth clean run's routes
+     - ff61072 (ECO of)
+     - ECO round 0 to decap and finish (6 threads); own check clock_skew 0.345 ns, leads 0.338 to 0.459 ns; sign-off not run
+     - -0.002 (flow, extracted)
+     - 0
+     - +0.056 (flow)
+     - not run
+     - 0 after each ECO route
+     - not read
+     - eco_trial.rst
+   * - ECO trial: sizing without pin swaps, on the sixth clean run's routes
+     - b02cade (ECO of)
+     - ECO round 0 to decap (6 threads); own check clock_skew 0.344 ns; sign-off not run
+     - +0.031 (flow, extracted)
+     - 0
+     - +0.060 (flow)
+     - not run
+     - 0 after each ECO route
+     - not read
+     - eco_trial.rst
+   * - ECO trial: slow edges upsized before the repairs, on the sixth clean run's routes
+     - 267ee0e (ECO of)
+     - ECO round 0 to finish (6 threads); own check clock_skew 0.346 ns, leads 0.343 to 0.457 ns; sign-off --only slack, electrical, clocks, antenna, parasitics: 5 passed
+     - +0.166 (sign-off)
+     - 0
+     - +0.054
+     - 0
+     - 0 after each ECO route
+     - not read
+     - eco_trial.rst
