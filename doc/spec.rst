@@ -498,14 +498,14 @@ take 14 x 784.48 x 191.34 um = 2.10 mm2. The outline was fixed at RTL freeze
 from the placed standard-cell area of 1.040 mm2 (scan flops, buffers and repair
 included):
 
-====================  ==========================  ======================
-item                  size                        area
-====================  ==========================  ======================
-core                  3,297.60 x 1,833.30 um      6.045 mm2
-die                   3,317.76 x 1,855.98 um      6.158 mm2
+====================  ==============================  ==========
+item                  size                            area
+====================  ==============================  ==========
+core                  3,297.60 x 1,833.30 um          6.045 mm2
+die                   3,317.76 x 1,855.98 um          6.158 mm2
 core margin           10.08 um (x), 11.34 um (y)
 macro channel         123.48 um high, 784.48 um deep
-====================  ==========================  ======================
+====================  ==============================  ==========
 
 The core width is rounded to the 0.48 um site and the height to a whole number
 of row pairs (3.78 um), which gives 52.0% and 1.799 to 1.

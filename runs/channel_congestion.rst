@@ -10,16 +10,16 @@ run still crossed the channels.
 Stages
 ------
 
-======================  ==========  ==========================================
+======================  ==========  ===========================================
 stage                   run time    result
-======================  ==========  ==========================================
+======================  ==========  ===========================================
 synthesis               1 min 33 s  68,582 cells after placement
 floorplan and grid      25 s        Metal5 straps over the rows, grid connected
 placement               7 min       WNS -2.476 ns, TNS -770.6 ns, hold +0.058
 clock tree and repair   13 min      WNS -0.863 ns, TNS -27.6 ns (func, slow)
 global route            stopped     did not converge (below)
 detailed route, GDS     not run
-======================  ==========  ==========================================
+======================  ==========  ===========================================
 
 After the tree the design holds 72,432 cells of 1.18 mm2, 56% of the core with
 the macros. Repair took 572 s: setup went from -2.413 to -0.839 ns in the flow
@@ -49,14 +49,14 @@ Global route
 Global routing overflowed from its first pass, and the overflow did not fall
 in the extra iterations:
 
-==============================================  ==================================
-attempt                                         congestion report after 5 passes
-==============================================  ==================================
-Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15  over 20,000 gcells (capped)
-region adjustment over the columns              resource table broken, stopped
-Metal3 0.15                                     16,798 gcells
-Metal3 0.15 and buffers at the channel mouths   still overflowing after 8 passes
-==============================================  ==================================
+===============================================  ==================================
+attempt                                          congestion report after 5 passes
+===============================================  ==================================
+Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15   over 20,000 gcells (capped)
+region adjustment over the columns               resource table broken, stopped
+Metal3 0.15                                      16,798 gcells
+Metal3 0.15 and buffers at the channel mouths    still overflowing after 8 passes
+===============================================  ==================================
 
 Almost all of it lies in the macro columns. Of the congested gcells at the
 Metal3 setting of 0.15, 9,088 vertical and 5,442 horizontal ones are over a

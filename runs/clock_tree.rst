@@ -213,18 +213,18 @@ the same database as before (same checksum). Trials on the branch
 run's tree-stage database, read by the own check (``--rc flow/rc.tcl``,
 placement estimates at slow):
 
-==========================  ========  ========  ========  ========  ==========
-figure                      tree      global    hang by   hang by   hang by
-                            stage     route,    the mean  the       the mean,
-                                      no hang   (2de6722) latest    pad, trim
-                                                          part      (09dc1df)
-==========================  ========  ========  ========  ========  ==========
-register skew               0.341 ns  0.709 ns  0.447 ns  0.650 ns  0.447 ns
-free registers              0.276 ns  0.565 ns  0.337 ns  0.328 ns  0.337 ns
-bank read registers         0.204 ns  0.573 ns  0.400 ns  0.508 ns  0.400 ns
-macro lead, least           0.376 ns  0.315 ns  0.355 ns  0.355 ns  0.355 ns
-macro lead, most            0.450 ns  0.468 ns  0.666 ns  0.450 ns  0.441 ns
-==========================  ========  ========  ========  ========  ==========
+==========================  ========  ========  =========  ========  ==========
+figure                      tree      global    hang by    hang by   hang by
+                            stage     route,    the mean   the       the mean,
+                                      no hang   (2de6722)  latest    pad, trim
+                                                           part      (09dc1df)
+==========================  ========  ========  =========  ========  ==========
+register skew               0.341 ns  0.709 ns  0.447 ns   0.650 ns  0.447 ns
+free registers              0.276 ns  0.565 ns  0.337 ns   0.328 ns  0.337 ns
+bank read registers         0.204 ns  0.573 ns  0.400 ns   0.508 ns  0.400 ns
+macro lead, least           0.376 ns  0.315 ns  0.355 ns   0.355 ns  0.355 ns
+macro lead, most            0.450 ns  0.468 ns  0.666 ns   0.450 ns  0.441 ns
+==========================  ========  ========  =========  ========  ==========
 
 Hanging each branch by its latest part (the sinks of one mouth buffer)
 asked for tree points that the cost rule would not take near the mouths,

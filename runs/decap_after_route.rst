@@ -65,19 +65,19 @@ Sign-off on the trial
 The trial's database went through the rest of the flow (fill, final report,
 GDS and fill), and ``signoff run --only timing,antenna`` (``-j 3``) read it:
 
-==========================  ======================  ==============================
-item                        first trial             this trial
-==========================  ======================  ==============================
-setup, slow, func           -0.554 ns, 22 endpoints -0.316 ns, 17 endpoints
-output setup, slow          -0.788 ns               -0.808 ns (wave_out_data[70])
-recovery, slow, func        -0.224 ns               -0.223 ns, 4 endpoints
-recovery, slow, shift       not listed              -0.010 ns (core_rst_n port)
-hold, every mode and corner shift -0.026 ns         pass, worst +0.012 ns
-slew misses, slow           13                      16 (mouth buffer inputs)
-load misses, slow           7                       6
-antenna nets                67                      0
-register clock skew, slow   not read                0.965 ns
-==========================  ======================  ==============================
+===========================================  ===============================================  ==============================
+item                                         first trial                                      this trial
+===========================================  ===============================================  ==============================
+setup, slow, func                            -0.554 ns, 22 endpoints -0.316 ns, 17 endpoints
+output setup, slow                           -0.788 ns                                        -0.808 ns (wave_out_data[70])
+recovery, slow, func                         -0.224 ns                                        -0.223 ns, 4 endpoints
+recovery, slow, shift                        not listed                                       -0.010 ns (core_rst_n port)
+hold, every mode and corner shift -0.026 ns                                                   pass, worst +0.012 ns
+slew misses, slow                            13                                               16 (mouth buffer inputs)
+load misses, slow                            7                                                6
+antenna nets                                 67                                               0
+register clock skew, slow                    not read                                         0.965 ns
+===========================================  ===============================================  ==============================
 
 The worst setup path is still the capture reader's, and the output miss is
 still the waveform port's; both are placement matters, and this trial kept

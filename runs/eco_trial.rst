@@ -305,7 +305,7 @@ final database, that step changed one register from ``sg13g2_sdfrbpq_1`` to
 ECO trial.
 
 Sixth trial: diode nets near their load limit, 0.4 ns setup margin
------------------------------------------------------------------
+------------------------------------------------------------------
 
 In the fourth clean run (runs/fourth_clean_run.rst) the buffer ``place30789``
 ended the ECO at 623.8 fF against 600 fF: its net took 24 of the ECO's
@@ -348,7 +348,7 @@ x 502.5 and 506.5 um. Its cause is in the global route (commit f878e90,
 runs/fifth_clean_run.rst). Sign-off was not run on this trial.
 
 Seventh trial: drivers near their load limit upsized first
----------------------------------------------------------
+----------------------------------------------------------
 
 The fifth clean run's one load miss was ``_161428_/Y``, an ``sg13g2_inv_1``
 whose 1.1 mm net to one gate ended at 301.2 fF against 300 fF at slow. The

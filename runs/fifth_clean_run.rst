@@ -72,9 +72,9 @@ Flow figures
   of template bank 4).
 - ECO (``5_3_eco.txt``), flow SDC, both corners:
 
-=================================  ==========
+=================================  ==========================
 figure                             round 0
-=================================  ==========
+=================================  ==========================
 setup before                       -0.802 ns
 TNS before                         -38.99 ns
 load misses before                 1
@@ -92,7 +92,7 @@ TNS after the route                0
 hold after the route               +0.075 ns
 load misses after the route        1
 shift-mode hold misses after       5
-=================================  ==========
+=================================  ==========================
 
 The ECO's own shift-mode view (constraints/shift.sdc, ports counted from the
 mean arrival of all registers) left five TAP state registers at -0.016 to
@@ -108,10 +108,10 @@ Sign-off
     SIGNOFF FAIL artifact_subtractor (not signed off): 28 passed; failed:
     electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-=============  ==============================================================
-check          result
-=============  ==============================================================
-lock, design,  pass
+==============  ==============================================================
+check           result
+==============  ==============================================================
+lock, design,   pass
 size,
 structure,
 bench,
@@ -125,24 +125,24 @@ exceptions,
 constrained,
 sdc, gatesim,
 rtl, mutants
-slack          pass, 60 of 60 items: setup +0.198 ns at slow in func and
-               bist, +2.263 ns in shift; hold +0.037 ns in shift at fast,
-               +0.075 ns in func and bist at fast
-clocks         pass, 27 of 27 items
-parasitics     pass, 3 of 3 items
-antenna        pass: no net over its ratio
-routing        pass, 6 of 6 items
-lvs            pass, 10 of 10 items
-drc            pass, 3 of 3 items, 0 violations
-power, ir      pass: 105.68 mW over the workload's peak window; static drop
-               0.705% (8.46 mV)
-goals          pass, 4 of 4 items
-electrical     fail, 25 of 28 items: ``_161428_/Y``, an ``sg13g2_inv_1``
-               driving one ``sg13g2_o21ai_1`` about 1.1 mm away, at 301.2 fF
-               for 300 fF at slow in func, shift and bist; no slew or fanout
-               miss
-record         N/A: 17 figures written to runs/signoff.csv, not compared
-=============  ==============================================================
+slack           pass, 60 of 60 items: setup +0.198 ns at slow in func and
+                bist, +2.263 ns in shift; hold +0.037 ns in shift at fast,
+                +0.075 ns in func and bist at fast
+clocks          pass, 27 of 27 items
+parasitics      pass, 3 of 3 items
+antenna         pass: no net over its ratio
+routing         pass, 6 of 6 items
+lvs             pass, 10 of 10 items
+drc             pass, 3 of 3 items, 0 violations
+power, ir       pass: 105.68 mW over the workload's peak window; static drop
+                0.705% (8.46 mV)
+goals           pass, 4 of 4 items
+electrical      fail, 25 of 28 items: ``_161428_/Y``, an ``sg13g2_inv_1``
+                driving one ``sg13g2_o21ai_1`` about 1.1 mm away, at 301.2 fF
+                for 300 fF at slow in func, shift and bist; no slew or fanout
+                miss
+record          N/A: 17 figures written to runs/signoff.csv, not compared
+==============  ==============================================================
 
 Placed cells 70,610 (sign-off's ``placed_cells``), wire 7.674 m.
 

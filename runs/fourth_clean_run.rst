@@ -71,9 +71,9 @@ Flow figures
   to 330.7 um); the third clean run's route ended at 0.
 - ECO (``5_3_eco.txt``), flow SDC, both corners:
 
-=================================  ==========
+=================================  ==================================
 figure                             round 0
-=================================  ==========
+=================================  ==================================
 setup before                       -0.516 ns
 TNS before                         -20.70 ns
 load misses before                 5
@@ -88,7 +88,7 @@ TNS after the route                0
 hold after the route               +0.054 ns
 load misses after the route        1
 shift-mode hold misses after       0
-=================================  ==========
+=================================  ==================================
 
 The ECO's short repair moved no cell: no pin of the net stood within 1 um
 of the marker. Each of its routes left the same net shorted, now to VDD at
@@ -108,10 +108,10 @@ had passed, antenna, electrical and lvs had failed, and drc, routing, ir,
 mutants, goals and record were still running. The stop of the session ends
 the run, so runs/signoff.csv still holds the third clean run's figures.
 
-=============  ==============================================================
-check          result
-=============  ==============================================================
-lock, design,  pass
+===================  ==============================================================
+check                result
+===================  ==============================================================
+lock, design,        pass
 size,
 structure,
 bench,
@@ -124,29 +124,29 @@ grid,
 exceptions,
 constrained,
 sdc
-slack          pass, 60 of 60 items: setup +0.024 ns at slow in func and bist
-               (worst ``u_context_tracker.stage_select[53]`` to
-               ``pending[493]``), +2.202 ns in shift; hold +0.036 ns in
-               shift and +0.054 ns in func and bist, both at fast; recovery
-               and removal met
-clocks         pass, 27 of 27 items: port skew and clock-pin slew in every
-               mode and corner
-parasitics     pass: every net annotated
-electrical     fail, 25 of 28 items: ``place30789/X``, a size-2 buffer whose
-               net carries 8 loads and 24 antenna diodes, at 623.8 fF for
-               600 fF at slow in func, shift and bist; every scan port has
-               its buffer, and no slew or fanout miss
-antenna        fail: one net, ``spare_clock_net_3034670`` at
-               ``spare_81_flop/CLK`` on Metal2, ratio 264.17 for 200, a spare
-               flop's own clock buffer's wire with four diodes
-lvs            fail, 9 of 10 items: one short, VDD with
-               ``template_bank_data[293]``, the router's short above
+slack                pass, 60 of 60 items: setup +0.024 ns at slow in func and bist
+                     (worst ``u_context_tracker.stage_select[53]`` to
+                     ``pending[493]``), +2.202 ns in shift; hold +0.036 ns in
+                     shift and +0.054 ns in func and bist, both at fast; recovery
+                     and removal met
+clocks               pass, 27 of 27 items: port skew and clock-pin slew in every
+                     mode and corner
+parasitics           pass: every net annotated
+electrical           fail, 25 of 28 items: ``place30789/X``, a size-2 buffer whose
+                     net carries 8 loads and 24 antenna diodes, at 623.8 fF for
+                     600 fF at slow in func, shift and bist; every scan port has
+                     its buffer, and no slew or fanout miss
+antenna              fail: one net, ``spare_clock_net_3034670`` at
+                     ``spare_81_flop/CLK`` on Metal2, ratio 264.17 for 200, a spare
+                     flop's own clock buffer's wire with four diodes
+lvs                  fail, 9 of 10 items: one short, VDD with
+                     ``template_bank_data[293]``, the router's short above
 power, macros, pass
 gatesim, rtl
-drc, routing,  not ended when this was written
+drc, routing,        not ended when this was written
 ir, mutants,
 goals, record
-=============  ==============================================================
+===================  ==============================================================
 
 Own checks: every one passed but two. ``clock_skew`` failed: register skew
 0.800 ns at slow (0.344 ns over the 7,323 registers behind no channel mouth

@@ -13,13 +13,13 @@ the machine during most of each, so the stage times are upper bounds.
 Attempts
 --------
 
-============  ==============================  ====================================
+============  ==============================  =====================================
 commit        ended                           cause
-============  ==============================  ====================================
+============  ==============================  =====================================
 36ffffd       global route, after 48 minutes  GRT-0232 in the flow's antenna repair
 5277273       clock tree, after 20 minutes    RSZ-3009 in hold repair
 4002c25       see below
-============  ==============================  ====================================
+============  ==============================  =====================================
 
 At 36ffffd the global route left 26 tracks of overflow at the west column's
 channel mouth (x 684 to 806 um, y 713 to 806 um), the first since the bus
@@ -41,19 +41,19 @@ Stage times
 
 Flow steps from their logs (``genElapsedTime.py``), at 8 threads:
 
-=========================  =========  =========  =========
-step                       36ffffd    5277273    4002c25
-=========================  =========  =========  =========
-synthesis                  1.9 min    1.7 min    1.9 min
-floorplan and grid         0.4 min    0.4 min    0.4 min
-global placement           14.5 min   7.3 min    5.7 min
-resize, detailed placement 5.3 min    3.7 min    2.9 min
-clock tree                 8.0 min    6.4 min    5.7 min
-global route               17.6 min              11.8 min
-detailed route                                   43.5 min
-ECO (fill-cell step)                             33.5 min
-fill and finish                                  0.4 min
-=========================  =========  =========  =========
+==================================  =========  =========  =========
+step                                36ffffd    5277273    4002c25
+==================================  =========  =========  =========
+synthesis                           1.9 min    1.7 min    1.9 min
+floorplan and grid                  0.4 min    0.4 min    0.4 min
+global placement                    14.5 min   7.3 min    5.7 min
+resize, detailed placement 5.3 min             3.7 min    2.9 min
+clock tree                          8.0 min    6.4 min    5.7 min
+global route                        17.6 min              11.8 min
+detailed route                                            43.5 min
+ECO (fill-cell step)                                      33.5 min
+fill and finish                                           0.4 min
+==================================  =========  =========  =========
 
 The third attempt reached the filled database in 1 h 46 min, against
 3 h 20 min for the clean run of commit 37f95c0 to its routed database alone.
@@ -73,9 +73,9 @@ The ECO (``REPORTS_DIR/5_3_eco.txt``) read the extracted routes as follows,
 against its trial on the clean run's routes without decap
 (runs/decap_after_route.rst), which used the platform's wire model:
 
-=================================  ==============  ==============
+=================================  ==============  ===============
 ECO figure, flow SDC, extracted    trial           4002c25
-=================================  ==============  ==============
+=================================  ==============  ===============
 setup before repair                -1.990 ns       -0.168 ns
 TNS before repair                  -232.4 ns       -1.2 ns
 slew and load misses before        92 and 83       11 and 3
@@ -88,7 +88,7 @@ route rounds, violations           3, 0            2, 0
 antenna nets after                 0               0
 decap after the route              2.50 mm2        2.48 mm2
                                                    (200,266 cells)
-=================================  ==============  ==============
+=================================  ==============  ===============
 
 So the fitted wire model took most of the miss out before routing: the
 routed design needed 180 new cells instead of 258, and setup on the
@@ -101,9 +101,9 @@ Sign-off's timing on the third attempt
 (``6_1_fill.odb``, the same cells and wires as ``6_final.odb``) while the
 flow wrote its final report:
 
-=============================  ============================================
+=============================  =============================================
 item                           result
-=============================  ============================================
+=============================  =============================================
 setup, slow, func and bist     -2.112 ns, 196 of 18,309 endpoints, TNS
                                -208.4 ns, worst ``capture_banks[1]``'s
                                ``return_valid`` to the capture reader
@@ -114,7 +114,7 @@ recovery, slow, func           met, worst +1.81 ns
 load misses                    3 at slow (``fanout35203`` 352 fF,
                                ``wire35188`` 347 fF), 2 at typical
 port buffers                   7 scan ports without one
-=============================  ============================================
+=============================  =============================================
 
 The setup miss is the ECO's own. ``fanout35203``, ``fanout35199`` to
 ``fanout35202`` and ``wire35188`` are not in the routed database before the
@@ -141,9 +141,9 @@ took 2 h 1 min by their logs (``build/stage_times.txt``), with the final
 report at 15 minutes. What had ended when the work was landed, 49 minutes
 into sign-off:
 
-==========================  ==================================================
+==========================  ====================================================
 check                       result
-==========================  ==================================================
+==========================  ====================================================
 lock, design, size,         pass
 structure, bench,
 crossings, equiv,
@@ -161,7 +161,7 @@ clocks                      fail: port skew of ``core_clk`` 0.606 ns at slow
                             for 0.5 ns, ``capture_banks[0].u_bank.read_data[0]``
                             at 3.718 ns against a mean of 3.112 ns
 power                       103.47 mW over the workload's peak window
-==========================  ==================================================
+==========================  ====================================================
 
 routing, drc, ir, mutants, gatesim and rtl had not ended, so this run has
 no verdict.

@@ -75,9 +75,9 @@ Flow figures
   last of 13.
 - ECO (``5_3_eco.txt``), flow SDC, both corners:
 
-=================================  ==========
+=================================  ==================
 figure                             round 0
-=================================  ==========
+=================================  ==================
 setup before                       -0.627 ns
 TNS before                         -24.16 ns
 load misses before                 4
@@ -95,7 +95,7 @@ TNS after the route                0
 hold after the route               +0.060 ns
 load misses after the route        0
 shift-mode hold misses after       0
-=================================  ==========
+=================================  ==================
 
 The route took back 0.32 ns of the repairs' +0.352 ns (fifth run: 0.12 of
 +0.314 ns). The decap step placed 199,923 cells (2.48 mm2).
@@ -108,10 +108,10 @@ Sign-off
     SIGNOFF PASS artifact_subtractor: 29 passed; not applicable: frozen,
     rebuilt, levels, faults, record
 
-=============  ==============================================================
-check          result
-=============  ==============================================================
-lock, design,  pass
+==============  ==============================================================
+check           result
+==============  ==============================================================
+lock, design,   pass
 size,
 structure,
 bench,
@@ -125,23 +125,23 @@ exceptions,
 constrained,
 sdc, gatesim,
 rtl, mutants
-slack          pass, 60 of 60 items: setup +0.030 ns at slow in func and
-               bist, +2.413 ns in shift; hold +0.060 ns at fast in every
-               mode
-clocks         pass, 27 of 27 items; worst clock-pin slew 119.6 ps at
-               typical (at most 150 ps)
-parasitics     pass, 3 of 3 items
-electrical     pass, 28 of 28 items: no slew, load or fanout miss
-antenna        pass: no net over its ratio
-routing        pass, 6 of 6 items, 0 router violations
-lvs            pass, 10 of 10 items
-drc            pass, 3 of 3 items, 0 violations
-power, ir      pass: 105.14 mW over the workload's peak window (233,842 to
-               284,390 ns); static drop 0.699% (8.38 mV) on VDD and 0.656%
-               (7.87 mV) on VSS
-goals          pass, 4 of 4 items
-record         N/A: 17 figures written to runs/signoff.csv, not compared
-=============  ==============================================================
+slack           pass, 60 of 60 items: setup +0.030 ns at slow in func and
+                bist, +2.413 ns in shift; hold +0.060 ns at fast in every
+                mode
+clocks          pass, 27 of 27 items; worst clock-pin slew 119.6 ps at
+                typical (at most 150 ps)
+parasitics      pass, 3 of 3 items
+electrical      pass, 28 of 28 items: no slew, load or fanout miss
+antenna         pass: no net over its ratio
+routing         pass, 6 of 6 items, 0 router violations
+lvs             pass, 10 of 10 items
+drc             pass, 3 of 3 items, 0 violations
+power, ir       pass: 105.14 mW over the workload's peak window (233,842 to
+                284,390 ns); static drop 0.699% (8.38 mV) on VDD and 0.656%
+                (7.87 mV) on VSS
+goals           pass, 4 of 4 items
+record          N/A: 17 figures written to runs/signoff.csv, not compared
+==============  ==============================================================
 
 Placed cells 70,697 (sign-off's ``placed_cells``), cell area 1.183 mm2,
 utilization 54.33%, wire 7.673 m.

@@ -69,24 +69,24 @@ placement scripts equal those of 12b0e96, timed by the report_place.tcl of
 commit 771e6a7. After is ``make place FLOW_THREADS=4`` at commit 771e6a7.
 Waveform figures use the fitted Metal5 values, the others the platform's.
 
-======================================  ======================  ======================
-figure                                  before                  after
-======================================  ======================  ======================
-worst waveform output                   ``wave_out_data[63]``   ``wave_out_data[127]``
-its port buffer                         ``sg13g2_buf_1``        ``sg13g2_buf_8``
-wire from that buffer to its register   2,662 um, two buffers   52 um
-its setup slack                         -0.026 ns               +2.673 ns
-worst waveform input                    ``wave_in_valid``       ``wave_in_data[105]``
-its port buffer and wire                ``buf_1``, 1,638 um     ``buf_8``, 72 um
-its setup slack                         +1.524 ns               +3.215 ns
-port buffers                            192 ``buf_8``, 22       258 ``buf_8``
+======================================  =======================  ======================
+figure                                  before                   after
+======================================  =======================  ======================
+worst waveform output                   ``wave_out_data[63]``    ``wave_out_data[127]``
+its port buffer                         ``sg13g2_buf_1``         ``sg13g2_buf_8``
+wire from that buffer to its register   2,662 um, two buffers    52 um
+its setup slack                         -0.026 ns                +2.673 ns
+worst waveform input                    ``wave_in_valid``        ``wave_in_data[105]``
+its port buffer and wire                ``buf_1``, 1,638 um      ``buf_8``, 72 um
+its setup slack                         +1.524 ns                +3.215 ns
+port buffers                            192 ``buf_8``, 22        258 ``buf_8``
                                         ``buf_2``, 44 ``buf_1``
-longest buffer-to-register wire         3,072 um                72 um
-setup WNS and TNS, all paths            +0.058 ns, 0            +0.037 ns, 0
-hold WNS (ideal clocks)                 +0.105 ns               +0.106 ns
-cells, cell area                        65,288, 1.024 mm2       65,304, 1.027 mm2
-``make floorplan-check``                93 of 93                93 of 93
-======================================  ======================  ======================
+longest buffer-to-register wire         3,072 um                 72 um
+setup WNS and TNS, all paths            +0.058 ns, 0             +0.037 ns, 0
+hold WNS (ideal clocks)                 +0.105 ns                +0.106 ns
+cells, cell area                        65,288, 1.024 mm2        65,304, 1.027 mm2
+``make floorplan-check``                93 of 93                 93 of 93
+======================================  =======================  ======================
 
 Both budgets are met with margin. Of the 4.02 ns left inside for an output
 (8.47 ns less 0.25 ns of uncertainty and the 4.2 ns outside), the worst bit
