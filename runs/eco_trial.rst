@@ -568,3 +568,17 @@ the fill-cell step, same commit) and passed all five checks:
 
 It is not a sign-off: routing, lvs, drc and the rest did not run on this
 layout.
+
+``make own-checks`` then ran in the trial's worktree on its finished layout
+(``6_final.odb``, ``6_final.spef``, final netlist), and every own check
+passed:
+
+- ``clock_skew`` 0.346 ns, with register arrivals 3.123 to 3.469 ns and
+  macro leads 0.343 to 0.457 ns;
+- ``scan_shift`` 0.72%; ``reset_x``, ``bist_netlist``, ``memory_fault_rtl``
+  and ``memory_fault`` pass;
+- ``utilization`` 54.36% (aspect 1.799); ``spare_distance`` 141.6 um;
+  ``decap_share`` 87.5%;
+- ``topmetal2_spacing`` 0; ``waveform_stages`` 2; ``ir_drop_bist`` 1.17%;
+  ``pin_order`` 0;
+- ``clock_slew`` has nothing set.
