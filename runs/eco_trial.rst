@@ -582,3 +582,23 @@ passed:
 - ``topmetal2_spacing`` 0; ``waveform_stages`` 2; ``ir_drop_bist`` 1.17%;
   ``pin_order`` 0;
 - ``clock_slew`` has nothing set.
+
+Last, a full ``signoff run`` (``-j 6``, no ``--record``) ran on the tenth
+trial's finished layout in the trial's worktree, from 02:26 to 03:52:
+
+    SIGNOFF PASS artifact_subtractor: 29 passed; not applicable: lock,
+    frozen, rebuilt, levels, faults
+
+The lock check reads N/A there, because the worktree has no ``../shared``
+beside it. The record check compared the layout's figures with
+runs/signoff.csv (the sixth clean run's) and passed 19 of 19 items. The
+figures were:
+
+- setup +0.166 ns and hold +0.054 ns;
+- 70,892 placed cells and a cell area of 1.1851 mm2 (utilization 54.36%);
+- 105.15 mW, with a 0.698% (8.38 mV) static drop;
+- wire 7.677 m, with 0 router violations.
+
+This layout was made by trials at 6 threads on the sixth run's routes. It is
+not a clean ``make signoff`` from a fresh clone, so issue 11's condition still
+waits for one.

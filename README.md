@@ -218,9 +218,12 @@ Open (each sign-off miss is in signoff/pending):
 
   Commits b02cade and 267ee0e size without pin swaps and upsize such
   drivers first. On the same routes the ECO then ended its route at
-  +0.166 ns (tenth trial). Sign-off's slack, electrical, clocks, antenna and
-  parasitics checks, run alone on that layout, passed with setup +0.166 ns
-  and hold +0.054 ns. No clean run has included it yet.
+  +0.166 ns (tenth trial). On that trial's finished layout a full
+  `signoff run` ended in SIGNOFF PASS (29 passed, the lock check N/A in the
+  trial's worktree), with setup +0.166 ns and hold +0.054 ns. Every own
+  check passed there too, `clock_skew` at 0.346 ns. No clean run from a
+  fresh clone has included these changes yet (runs/eco_trial.rst, tenth
+  trial).
 - Run time: release 1.0 took 3 h 19 min from start to verdict, the flow
   steps 2 h 1 min by their logs (detailed route 42 min, ECO 35 min) and
   sign-off 70 min, on 8 threads beside ECO trials for most of it.
