@@ -589,8 +589,8 @@ trial's finished layout in the trial's worktree, from 02:26 to 03:52:
     SIGNOFF PASS artifact_subtractor: 29 passed; not applicable: lock,
     frozen, rebuilt, levels, faults
 
-The lock check reads N/A there, because the worktree has no ``../shared``
-beside it. The record check compared the layout's figures with
+The lock check reads N/A there, because no reference copy of the locked
+limits stands beside that worktree; in the release clone it passed.
 runs/signoff.csv (the sixth clean run's) and passed 19 of 19 items. The
 figures were:
 
