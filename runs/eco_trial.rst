@@ -590,8 +590,9 @@ trial's finished layout in the trial's worktree, from 02:26 to 03:52:
     frozen, rebuilt, levels, faults
 
 The lock check reads N/A there, because no reference copy of the locked
-limits stands beside that worktree; in the release clone it passed.
-runs/signoff.csv (the sixth clean run's) and passed 19 of 19 items. The
+limits stands beside that worktree; in the release clone it passed. The
+record check compared the layout's figures with runs/signoff.csv (the sixth
+clean run's) and passed 19 of 19 items. The
 figures were:
 
 - setup +0.166 ns and hold +0.054 ns;
