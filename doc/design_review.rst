@@ -97,7 +97,7 @@ Plan review
      - floorplan check in CI, global and detailed route of the full design
        (runs/channel_logic.rst), sign-off's routing and lvs checks of the
        fifth and sixth clean runs (runs/fifth_clean_run.rst,
-       runs/sixth_clean_run.rst)
+       runs/sixth_clean_run.rst) and release 1.1 (runs/release_1.1.rst)
    * - R10
      - Template init on eight banks a cycle (about 75 mW) and BIST on 14
        macros (about 132 mW) drew more than the 40 to 70 mW workload, so a grid
@@ -157,7 +157,11 @@ passed (runs/fifth_clean_run.rst). R9 is closed: the channels and the bus
 route clean at sign-off. The sixth clean ``make signoff`` (commit 40e3c97),
 the first to end in SIGNOFF PASS, routed to 0 violations after 13 passes,
 and its routing (6 of 6 items) and lvs (10 of 10) checks passed again
-(runs/sixth_clean_run.rst).
+(runs/sixth_clean_run.rst). Release 1.1 (``make release`` of commit
+9421249), whose ECO reroutes 1,208 nets in three routes, routed to 0
+violations after 13 passes and after each of the ECO's routes, and its
+routing (6 of 6 items) and lvs (10 of 10) checks passed
+(runs/release_1.1.rst).
 
 For R10 the routed design of the first sign-off run dropped 1.44% on VDD with
 the BIST run's activity (76.5 mW, typical corner), under the 1.6% limit, and

@@ -13,16 +13,17 @@ Build
 -----
 
 One lane is built (``LANES`` = 1 in ``artifact_pkg``), so the IDENTITY register
-reads 0x0A510001, the same value as the TAP's IDCODE. In the clean
-``make signoff`` of commit 37f95c0 the bench reported one lane, and the own
-check ``bist_netlist`` read IDCODE 0x0A510001 from the final netlist.
+reads 0x0A510001, the same value as the TAP's IDCODE. In release 1.1
+(``make release`` of commit 9421249, run record *Release 1.1*) the bench
+reported one lane, and the own check ``bist_netlist`` read IDCODE 0x0A510001
+from the final netlist.
 
 Outline and layers
 ------------------
 
 The block is a rectangle with its origin at the lower left corner of the die.
 The outline was fixed at RTL freeze (run record *RTL freeze*), and sign-off's
-placement check of the clean run of commit 37f95c0 measured the same sizes.
+placement check of release 1.1 measured the same sizes.
 
 ===========  ==========================  ==========
 item         size (um)                   area (mm2)
@@ -93,21 +94,22 @@ is the chip's 2% at 1.25 times the peak power. Measured drops:
 activity                        power (mW)  VDD    VSS    check and layout
 ==============================  ==========  =====  =====  ==============================
 whole workload run              85.36       0.58%  0.50%  sign-off ``ir``, clean run
-peak of the workload run        103.41      0.69%  0.60%  sign-off ``ir``, ECO trial
-memory BIST                     76.5        1.44%  0.60%  own check ``ir_drop_bist``,
-                                                          clean run
+                                                          of commit 37f95c0
+peak of the workload run        105.15      0.70%  0.66%  sign-off ``ir``, release 1.1
+memory BIST                     77.9        1.17%  0.58%  own check ``ir_drop_bist``,
+                                                          release 1.1
 ==============================  ==========  =====  =====  ==============================
 
-The clean run is the clean ``make signoff`` of commit 37f95c0. The peak is the
-window from 233,842 to 284,390 ns of the workload run, measured on the layout
-of the timing ECO's first trial (run record *Power window at the peak
-workload*), and has not yet been run on the clean run's layout. The BIST
-figure rests on wires estimated from placement. Power is taken at the typical
-corner.
+The whole run's figure is from the clean ``make signoff`` of commit 37f95c0,
+before sign-off's power window was set to the peak. The peak is the window
+from 233,842 to 284,390 ns of the workload run (run record *Power window at
+the peak workload*), and sign-off's ``ir`` check of release 1.1 measured it on
+the final layout. The BIST figure rests on wires estimated from placement.
+Power is taken at the typical corner.
 
 The drop of the chip's grid up to the taps adds to the block's. Against the
-1.6%, the block leaves 0.91% on VDD and 1.00% on VSS at the measured peak, but
-only 0.16% on VDD while BIST runs. How the chip's 2% is shared between the
+1.6%, the block leaves 0.90% on VDD and 0.94% on VSS at the measured peak, but
+only 0.43% on VDD while BIST runs. How the chip's 2% is shared between the
 chip's grid and the block has to be agreed with chip integration.
 
 Clocks
@@ -121,17 +123,17 @@ shift mode.
 
 The table gives the latency from each clock port to the mean arrival at the
 registers on that clock's port paths, with the largest distance of one of those
-registers from the mean. The figures are from sign-off's ``clocks`` check of the
-sixth clean ``make signoff`` (commit 40e3c97), the first to pass sign-off, on
+registers from the mean. The figures are from sign-off's ``clocks`` check of
+release 1.1 (``make release`` of commit 9421249, run record *Release 1.1*), on
 extracted wires. In bist mode sign-off reports the same figures as in func.
 
 =====  ========  ==============  =========  ============  =========  ===================
 mode   port      port registers  slow (ns)  typical (ns)  fast (ns)  spread at slow (ns)
 =====  ========  ==============  =========  ============  =========  ===================
-func   core_clk  494             3.402      2.162         1.466      0.229
+func   core_clk  494             3.407      2.165         1.468      0.151
 func   pclk      82              0.727      0.454         0.299      0.005
-func   tck       21              3.992      2.507         1.693      0.172
-shift  tck       597             3.848      2.439         1.655      0.316
+func   tck       21              3.993      2.507         1.694      0.172
+shift  tck       597             3.853      2.442         1.657      0.312
 =====  ========  ==============  =========  ============  =========  ===================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
@@ -142,14 +144,14 @@ therefore treat each clock port as a sink with the latency of the table as its
 insertion delay, so that the block's port registers and the chip's registers on
 the same paths are clocked together at both corners:
 
-* ``core_clk`` reaches the block 3.161 ns (slow) and 1.363 ns (fast) ahead of
+* ``core_clk`` reaches the block 3.407 ns (slow) and 1.468 ns (fast) ahead of
   the chip's registers that drive or capture the sample, tag, residual,
   inhibit and waveform ports.
-* ``pclk`` reaches the block 0.719 ns and 0.298 ns ahead of the chip's APB
+* ``pclk`` reaches the block 0.727 ns and 0.299 ns ahead of the chip's APB
   registers.
 * ``tck`` reaches the block ahead of the chip's JTAG and scan registers by
-  4.031 ns and 1.709 ns in func mode, or 3.688 ns and 1.595 ns in shift mode.
-  The 0.34 ns between the two modes is small against the 16 ns budgets of the
+  3.993 ns and 1.694 ns in func mode, or 3.853 ns and 1.657 ns in shift mode.
+  The 0.14 ns between the two modes is small against the 16 ns budgets of the
   test ports.
 
 Any error in this balance comes off the port budgets. The clocks need no
@@ -196,14 +198,14 @@ port in full, and with the tree balanced as above the port budgets are what
 remains outside the block. The views were written without the constraints'
 driving cells, so the chip's own drivers count at its level.
 
-The block does not yet meet every budget, and until it does the views, not the
-budgets, give what the chip has. In the clean run of commit 37f95c0 sign-off
-found ``wave_out`` short of its output budget by up to 0.797 ns at slow
-(13 ports), and hold from ``scan_in`` short by 0.248 ns in shift mode and
-0.197 ns in func mode at slow. The first trial of the timing ECO took the
-output miss to 0.788 ns (5 ports) and met hold in func mode, while hold in
-shift mode still missed by 0.013 ns at slow at the APB ports (run record
-*Timing ECO on the routed database: first trial*).
+In release 1.1 sign-off's ``slack`` check met every port budget in every
+mode at every corner. The least output setup slack was +1.018 ns
+(``residual_data[22]``, slow, func and bist) and the least output hold slack
++0.110 ns (``apb_prdata[6]``, fast, shift). Input paths are among the setup
+and hold items, whose worst paths are internal (+0.166 ns setup at slow,
++0.054 ns hold at fast), so every input path has at least that slack. The
+views still give what the chip has where its drivers and loads differ from
+the constraints'.
 
 Resets
 ------
@@ -240,7 +242,7 @@ Test
 Scan
 ~~~~
 
-The own check ``scan_shift`` of the clean run of commit 37f95c0 found eight
+The own check ``scan_shift`` of release 1.1 found eight
 chains on the final netlist. Chains 0 to 6 hold 979 flops each, and chain 7
 holds 972 flops and the one lockup latch. They take 7,825 of the 8,013 scan
 flops. The rest are the TAP's and the spare groups' flops. The check shifted a
@@ -274,7 +276,7 @@ BIST first stops the datapath. Tags are refused, open events are discarded,
 samples are ignored and the lanes finish the windows that they hold. It is
 meant for production test and power-up checks, not for use during recording. It
 sets no fail flag and leaves ``stim_inhibit`` as it was. The own check
-``bist_netlist`` ran it on the final netlist of the clean run of commit 37f95c0
+``bist_netlist`` ran it on the final netlist of release 1.1
 with no traffic and read 0x4000 306.8 us after the start, polling every 250
 core cycles.
 
@@ -338,7 +340,7 @@ density of at least 25% and the block's DRC runs with density. The fill script
   from the ten north ones.
 
 The own check ``topmetal2_spacing`` counted 58,788 TopMetal2 shapes in the GDS
-of the clean run of commit 37f95c0. That is the full grid, and it covers
+of release 1.1. That is the full grid, and it covers
 47.7% of the die. The abstract shows none of this fill, and a chip router
 treats TopMetal2 over the block as free.
 
@@ -392,9 +394,10 @@ beginning with a line that names the layout that the table was read from.
 
 .. BEGIN PIN TABLE
 
-Written by ``scripts/pin_table.py`` from the final layout of the sixth clean make
-signoff, commit 40e3c97 (run record *Sixth clean make signoff*), the first to
-pass sign-off. It lists 428 signal pins and 20 supply pins.
+Written by ``scripts/pin_table.py`` from the final layout of release 1.1, make
+release of commit 9421249 (run record *Release 1.1*), whose layout the seventh
+clean make signoff of the same commit rebuilt. It lists 428 signal pins and 20
+supply pins.
 
 ==================  =====  =========  ========  ========
 port                edge   layer      x (um)    y (um)

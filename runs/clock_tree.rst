@@ -324,4 +324,11 @@ clock buffers and 3 at register clock pins. The own check then read:
   (eighth trial);
 - 0.346 ns and 0.343 to 0.457 ns with the tenth trial's ECO.
 
-No clean run has routed this yet.
+Release 1.1 (``make release`` of commit 9421249, runs/release_1.1.rst) and
+the seventh clean run of the same commit (runs/seventh_clean_run.rst) built
+it from a fresh clone. The ECO added the same 5 macro and 3 register delay
+cells, and on the final SPEF the own check read 0.346 ns of register skew
+(free registers 0.346 ns, lane 0.262 ns, bank read registers 0.240 ns),
+with every macro lead inside 0.343 to 0.457 ns. Sign-off's clocks check
+passed 27 of 27 items, with the core clock's port registers within 0.151 ns
+of their mean at slow.

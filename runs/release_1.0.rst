@@ -70,7 +70,9 @@ and so are the final netlist's
 (``13dbe40927dd5525d36b2235fc292323b5b6c2ff7f7d808fdb21f7a3adbcb9f4``),
 the LEF, both netlists, the three SDC and the three Liberty views. The three
 SPEF views differ from the sixth run's in their ``*DATE`` line. The GDS differs
-in 1,712 bytes, which were not examined.
+in 1,712 bytes. A walk over both files' records, made after release 1.1,
+found them only in the date fields of the library header and of 213
+structure headers.
 
 Figures
 -------

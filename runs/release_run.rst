@@ -187,6 +187,18 @@ load or fanout miss, 0 router violations, lvs 10 of 10, no antenna net, drc
 0, 105.14 mW and 0.699% static drop over the workload's peak window, 70,697
 placed cells. Every own check passed but ``clock_skew`` (0.401 ns against
 0.40 ns; three macro leads up to 0.564 ns against 0.5 ns). Its record is
-runs/sixth_clean_run.rst, and runs/signoff.csv holds its figures. No run
-with sign-off's release bars (``make release``) has been made from a clean
-clone yet.
+runs/sixth_clean_run.rst. Release 1.0 (commit 0ade47a,
+runs/release_1.0.rst) rebuilt that layout with sign-off's release bars.
+
+Release 1.1
+-----------
+
+``make release`` of commit 9421249 from a fresh clone ended in SIGNOFF PASS
+(30 passed; not applicable: frozen, rebuilt, levels, faults) in 3 h 58 min
+from start to verdict, and every own check passed on its layout,
+``clock_skew`` at 0.346 ns: setup +0.166 ns at slow, hold +0.054 ns at fast,
+no slew, load or fanout miss, 0 router violations, lvs 10 of 10, no antenna
+net, drc 0, 105.15 mW and 0.698% static drop over the workload's peak window,
+70,892 placed cells (runs/release_1.1.rst). The seventh clean ``make signoff``
+of the same commit built the same final database, and runs/signoff.csv holds
+its figures (runs/seventh_clean_run.rst).
