@@ -502,3 +502,23 @@ violation count.
      - 0 after each ECO route
      - not read
      - eco_trial.rst
+   * - release 1.1: ``make release`` (sign-off with ``--release``) from a fresh clone, beside the seventh clean run
+     - 9421249
+     - verdict: SIGNOFF PASS (30 passed, record 19 of 19 within bounds of the sixth run's); every own check passed, clock_skew 0.346 ns with leads 0.343 to 0.457 ns
+     - +0.166 (sign-off)
+     - 0
+     - +0.054
+     - 0
+     - 0 after 13 passes; 0 after each of three ECO routes
+     - 1.185 mm2
+     - release_1.1.rst
+   * - seventh clean ``make signoff`` from a fresh clone, beside release 1.1
+     - 9421249
+     - flow to views and every own check (all passed); sign-off stopped by the kernel out of memory at 3,161 s; run again alone on the same layout: SIGNOFF PASS (29 passed), 17 figures written to runs/signoff.csv
+     - +0.166 (sign-off)
+     - 0
+     - +0.054
+     - 0
+     - 0 after 13 passes; 0 after each of three ECO routes
+     - 1.185 mm2
+     - seventh_clean_run.rst

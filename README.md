@@ -16,70 +16,70 @@ eight scan chains.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final layout of the sixth clean `make signoff` (commit
-40e3c97), which release 1.0 rebuilt with the same checksum: the two macro columns flush with the west and east edges, each
-bank's own logic in front of its pins in the channels, the lane and control
-logic in the centre, and the 128-bit waveform bus on its own Metal5 tracks
-across the middle pair of macros. The placed design is in runs/placed.png.
+The picture is the final layout of release 1.1 (`make release` of commit
+9421249), which the seventh clean `make signoff` of the same commit rebuilt
+with the same final database: the two macro columns flush with the west and
+east edges, each bank's own logic in front of its pins in the channels, the
+lane and control logic in the centre, and the 128-bit waveform bus on its own
+Metal5 tracks across the middle pair of macros. The placed design is in
+runs/placed.png.
 
-**Release 1.0 is commit 0ade47a.** RTL freeze is declared
+**Release 1.1 is commit 9421249.** RTL freeze is declared
 (runs/rtl_freeze.rst). `make release` ran from a fresh clone of commit
-0ade47a with nothing set on the command line, in 3 h 19 min from start to
-verdict (flow steps 2 h 1 min by their logs, sign-off 70 min), and ended in
-`SIGNOFF PASS artifact_subtractor: 30 passed; not applicable: frozen,
-rebuilt, levels, faults` (runs/release_1.0.rst). Its record check compared
-every figure with runs/signoff.csv, which the sixth clean `make signoff`
-(commit 40e3c97, runs/sixth_clean_run.rst) wrote, and all 17 were equal:
-every database from synthesis to fill has the same checksum in both runs.
-The figures are setup +0.030 ns and hold +0.060 ns. There is no slew, load or
+9421249 with nothing set on the command line, in 3 h 58 min from start to
+verdict (flow steps 2 h 22 min by their logs, sign-off 87 min, beside a second
+full run), and ended in `SIGNOFF PASS artifact_subtractor: 30 passed; not
+applicable: frozen, rebuilt, levels, faults` (runs/release_1.1.rst). Every own
+check passed on the same layout, `clock_skew` among them (0.346 ns against
+0.40 ns, every macro lead inside 0.3 to 0.5 ns), so nothing is pending. The
+figures are setup +0.166 ns and hold +0.054 ns. There is no slew, load or
 fanout miss, and routing, lvs, antenna, drc, clocks, power and ir all pass.
-Of the own checks, every one passed but `clock_skew`: it read 0.401 ns
-against 0.40 ns, with three macros leading their read registers by up to
-0.564 ns against 0.5 ns. This is the release's one pending row. The figures
-below name the run that gave them.
+Release 1.0 (commit 0ade47a, runs/release_1.0.rst) had the sixth clean
+run's layout, on which `clock_skew` read 0.401 ns. The figures below name the
+run that gave them.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, placed, slow corner, func | WNS >= -0.42 ns (5% of 8.47 ns) | +0.058 ns, TNS 0, hold +0.105 ns, after setup repair at placement | `make ci` on a clean clone of commit cb70b01 (the same as at b5b27ee; the fanout limit in the SDC left placement unchanged) |
-| core clock after the tree, flow SDC, both corners | sign-off after routing | no overflow; the ECO read -0.627 ns before its repairs on the extracted routes | release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
-| core clock after routing, sign-off, slow corner | WNS >= 0 | +0.030 ns in func and bist, every slack item passes; +0.198 ns in the fifth clean run (commit b304ddd), +0.024 ns in the fourth | sign-off `slack`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| core clock after the tree, flow SDC, both corners | sign-off after routing | no overflow; the ECO read -0.627 ns before its repairs on the extracted routes | release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
+| core clock after routing, sign-off, slow corner | WNS >= 0 | +0.166 ns in func and bist, every slack item passes; +0.030 ns in release 1.0 (commit 0ade47a), +0.198 ns in the fifth clean run (commit b304ddd) | sign-off `slack`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
 | core clock after the timing ECO, sign-off, slow corner (trial) | WNS >= 0 | +0.140 ns in func and bist on the third clean run's routes, hold +0.044 ns at fast, with the repairs aimed 0.3 ns above the clock; -0.091 ns with 0.1 ns | the ECO of commit 6230781 on the third clean run's routes, `signoff --only timing,parasitics,electrical,antenna` (runs/eco_trial.rst, fifth trial) |
-| hold after routing, sign-off | >= 0 in every mode and corner | met in func, shift and bist at every corner, worst +0.060 ns at fast; recovery and removal met | sign-off `slack`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| hold after routing, sign-off | >= 0 in every mode and corner | met in func, shift and bist at every corner, worst +0.054 ns at fast; recovery and removal met | sign-off `slack`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
 | lane count | 1 to 3, nearest 32,000 cells as placed | 1 lane | runs/trial_synthesis.rst |
-| cells | about 32,000 at the lane count built | 70,697 placed in the final layout, fill and decap left out (missed, open) | sign-off's figure `placed_cells`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| cells | about 32,000 at the lane count built | 70,892 placed in the final layout, fill and decap left out (missed, open) | sign-off's figure `placed_cells`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
 | lane cycles per window, N x L / 64 | at most 160 | 129.1 (N = 8,265, L = 1) | bench `test=workload`, `make ci` at commit cb70b01 |
 | window interval W | at most 160 | 129 | bench `test=workload`, `make ci` at commit cb70b01 |
 | bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 43 s (over the 40 s that sign-off aims at, a note only) | `make ci` on a clean clone of commit cb70b01 |
-| utilization | 52% of the core | 51.7% at placement, where the outline is sized for 52.0%; 54.33% in the final layout | floorplan check in `make ci`; own check `utilization`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| utilization | 52% of the core | 51.7% at placement, where the outline is sized for 52.0%; 54.36% in the final layout | floorplan check in `make ci`; own check `utilization`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
 | aspect ratio | about 1.8 to 1 | 1.799 (core 3,297.6 x 1,833.3 um) | same |
-| global route | no overflow | total overflow 0 on every layer, with the Metal5 tracks over the macros taken off the 28 gcell rows that macro edges cut; the waveform bus on its own track plan outside global routing | release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) (runs/track_plan.rst) |
-| detailed route | no violation | 0 after 13 passes, and 0 after each of the ECO's two routes; 0 after 12 in the fifth clean run, 7 at template bank 4's lower edge in the fourth | release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| global route | no overflow | total overflow 0 on every layer, with the Metal5 tracks over the macros taken off the 28 gcell rows that macro edges cut; the waveform bus on its own track plan outside global routing | release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) (runs/track_plan.rst) |
+| detailed route | no violation | 0 after 13 passes, and 0 after each of the ECO's three routes; 0 after 12 in the fifth clean run, 7 at template bank 4's lower edge in the fourth | release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
 | clock-domain crossings | each listed with its scheme | pass, 13 items | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | gate-level bench | every run passes on the synthesized and final netlists | pass, 22 items | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass | clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
 | constraints | sdc, constrained and exceptions in three modes | pass | `signoff --early` in `make ci` at commit cb70b01; clean `make signoff` of commit 37f95c0 (runs/release_run.rst) |
-| spare groups | every cell within 150 um of one | 141.6 um, 122 groups | own check `spare_distance`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| spare groups | every cell within 150 um of one | 141.6 um, 122 groups | own check `spare_distance`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
 | waveform stages | exactly two registers port to port | 2 on all 129 bits of the final netlist | own check `waveform_stages`, same run |
 | memory BIST on the netlist | all 14 macros pass | pass on the final netlist (status 0x4000), netlist SHA-256 in the report | own check `bist_netlist`, same run |
-| static IR drop, BIST activity | 1.6% per rail | 1.17% on VDD | own check `ir_drop_bist`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| static IR drop, BIST activity | 1.6% per rail | 1.17% on VDD at 77.9 mW | own check `ir_drop_bist`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
 | reset, no unknown control output | none unknown after reset | pass | own check `reset_x`, same run |
-| decap | at least half of the free row area | 87.6%, placed after the last route | own check `decap_share`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
-| static IR drop at the workload's power | 1.6% per rail at the peak workload | 0.699% (8.38 mV) at 105.14 mW over the workload's peak window | sign-off `ir` and `power`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
-| DRC with density, after fill | no marker | none: every item passes, densities included, with decap placed after the last route | sign-off `drc`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
-| routed wires | no router marker, no short | pass, 6 of 6 items | sign-off `routing`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
-| LVS | clean | pass, 10 of 10 items | sign-off `lvs`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
-| antennas | none | pass: no net over its ratio | sign-off `antenna`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
-| slew, load, fanout | within Liberty's limits | none: 28 of 28 items pass, no slew, load or fanout miss at any corner; every scan port has its buffer; one load miss (301.2 fF for 300) in the fifth clean run | sign-off `electrical`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
-| clocks | registers on port paths within 3% of the period (1.2 ns for tck) of the mean, tree built, clock slew | pass, 27 of 27 items | sign-off `clocks`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| decap | at least half of the free row area | 87.5%, placed after the last route | own check `decap_share`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
+| static IR drop at the workload's power | 1.6% per rail at the peak workload | 0.698% (8.38 mV) at 105.15 mW over the workload's peak window | sign-off `ir` and `power`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
+| DRC with density, after fill | no marker | none: every item passes, densities included, with decap placed after the last route | sign-off `drc`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
+| routed wires | no router marker, no short | pass, 6 of 6 items | sign-off `routing`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
+| LVS | clean | pass, 10 of 10 items | sign-off `lvs`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
+| antennas | none | pass: no net over its ratio | sign-off `antenna`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
+| slew, load, fanout | within Liberty's limits | none: 28 of 28 items pass, no slew, load or fanout miss at any corner; every scan port has its buffer; one load miss (301.2 fF for 300) in the fifth clean run | sign-off `electrical`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
+| clocks | registers on port paths within 3% of the period (1.2 ns for tck) of the mean, tree built, clock slew | pass, 27 of 27 items | sign-off `clocks`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
 | TopMetal2 spacing (TM2.bR) | no pair closer than 5 um over 50 um | 0 pairs | own check `topmetal2_spacing`, same run |
 | clock-pin slew | where the SDC sets a clock-path transition | none is set, so nothing to judge | own check `clock_slew`, same run |
-| pin order | every signal pin on the edge, layer, order and pitch of the pin order file | 0 departures over 428 pins | own check `pin_order`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| pin order | every signal pin on the edge, layer, order and pitch of the pin order file | 0 departures over 428 pins | own check `pin_order`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
 | scan chains | eight, balanced within 5% | 972 to 979 flops, 7,825 of 8,013 scan flops (the rest are TAP and spare flops); no chain starts or ends behind a clock gate | floorplan check in `make ci` at commit e7b2e1e |
-| scan shift through eight chains | every chain shifts | pass, spread 0.72%, netlist SHA-256 in the report | own check `scan_shift`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst) |
+| scan shift through eight chains | every chain shifts | pass, spread 0.72%, netlist SHA-256 in the report | own check `scan_shift`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst) |
 | memory faults on RTL and the final netlist | a stuck macro bit fails only its bank in BIST_STATUS; a corrupted template word raises the parity flag with the specified outcome | pass on the RTL and on the final netlist | own checks `memory_fault_rtl` and `memory_fault`, same run (runs/own_check_failures.rst) |
-| register clock skew and macro lead | at most 0.40 ns at slow; lead 0.3 to 0.5 ns | 0.401 ns, leads 0.387 to 0.564 ns with template banks 1, 2 and 3 over 0.5 ns (missed, open); with the ECO's clock step of commit ff61072 on the same routes, 0.345 ns and leads 0.338 to 0.459 ns on the final SPEF, not yet in a clean run | own check `clock_skew`, release 1.0, `make release` of commit 0ade47a (runs/release_1.0.rst); ECO trials on the sixth clean run's routes (runs/eco_trial.rst, eighth and tenth trials) |
+| register clock skew and macro lead | at most 0.40 ns at slow; lead 0.3 to 0.5 ns | 0.346 ns, every lead 0.343 to 0.457 ns, on the final SPEF; 0.401 ns with leads up to 0.564 ns in release 1.0, before the ECO balanced the clock again on the extracted wires (commit ff61072) | own check `clock_skew`, release 1.1, `make release` of commit 9421249 (runs/release_1.1.rst), and the seventh clean run of the same commit (runs/seventh_clean_run.rst) |
 
 Every own check was seen to fail on a bad input (runs/own_check_failures.rst).
 
@@ -197,36 +197,36 @@ Closed:
   and balances the clock gates again, so no bank's read registers sit behind
   three mouth buffers in a row; sign-off's clocks check passes 27 of 27
   items (runs/clock_tree.rst).
+- Register clock skew and macro lead: the ECO balances the clock again on
+  the extracted wires (commit ff61072). In release 1.1 the own check
+  `clock_skew` read 0.346 ns against 0.40 ns on the final SPEF, with every
+  macro lead inside 0.3 to 0.5 ns (0.343 to 0.457 ns); release 1.0 had read
+  0.401 ns with leads up to 0.564 ns. The pending row is removed.
+- Setup margin: the ECO sizes without pin swaps and upsizes slow edges on
+  near-critical paths before its repairs (commits b02cade and 267ee0e).
+  Setup after routing went from +0.030 ns in release 1.0 to +0.166 ns in
+  release 1.1, hold +0.054 ns (runs/eco_trial.rst, eighth to tenth trials,
+  for the probes behind it).
+- Release 1.1 (commit 9421249, runs/release_1.1.rst): `make release` from a
+  fresh clone ended in SIGNOFF PASS with `--release` in 3 h 58 min, and
+  every own check passed on its layout. Its record check compared the
+  figures with the sixth clean run's runs/signoff.csv (19 of 19 items within
+  bounds).
+- The seventh clean `make signoff` of the same commit (runs/seventh_clean_run.rst)
+  built the same final database. Its sign-off, started beside the release
+  run's, was stopped by the kernel when the two together ran out of memory;
+  run again alone on the same layout, it ended in SIGNOFF PASS (29 passed) and wrote
+  runs/signoff.csv (`--record`).
 
-Open (each sign-off miss is in signoff/pending):
+Open (nothing is in signoff/pending):
 
-- Register clock skew and macro lead: the own check `clock_skew` read
-  0.401 ns against the specification's 0.40 ns in release 1.0 (the sixth
-  clean run's layout), and template banks 1, 2 and 3 lead their read
-  registers by 0.564, 0.503 and 0.519 ns against at most 0.5 ns. The global
-  route balances on placement estimates (0.352 ns, leads 0.375 to 0.478 ns),
-  and the routed wires took more than the margin that leaves. The ECO now
-  balances the clock again on the extracted wires (commit ff61072). On the
-  sixth run's routes the check then read 0.345 to 0.346 ns, with leads 0.338
-  to 0.459 ns (runs/eco_trial.rst, eighth and tenth trials). No clean run
-  has included it yet, so the pending row stays.
-- Setup margin: +0.030 ns in release 1.0. The ECO's repairs had read
-  +0.352 ns, and most of the difference was their own view, not the route:
-  - pin swaps were judged on re-estimated nets;
-  - size-1 cells drove 1.8 to 2.0 ns edges, where a few femtofarads of
-    estimate error are worth tenths of a nanosecond.
-
-  Commits b02cade and 267ee0e size without pin swaps and upsize such
-  drivers first. On the same routes the ECO then ended its route at
-  +0.166 ns (tenth trial). On that trial's finished layout a full
-  `signoff run` ended in SIGNOFF PASS (29 passed, the lock check N/A in the
-  trial's worktree), with setup +0.166 ns and hold +0.054 ns. Every own
-  check passed there too, `clock_skew` at 0.346 ns. No clean run from a
-  fresh clone has included these changes yet (runs/eco_trial.rst, tenth
-  trial).
-- Run time: release 1.0 took 3 h 19 min from start to verdict, the flow
-  steps 2 h 1 min by their logs (detailed route 42 min, ECO 35 min) and
-  sign-off 70 min, on 8 threads beside ECO trials for most of it.
+- Run time: release 1.1 took 3 h 58 min from start to verdict, the flow
+  steps 2 h 22 min by their logs (detailed route 46 min, ECO 53 min) and
+  sign-off 87 min, beside a second full run of the same commit. Two
+  sign-off runs side by side need more than the machine's 48 GB: the
+  seventh clean `make signoff`, the second of the two, lost its first
+  sign-off to the memory stop and reached its verdict in a second start,
+  5 h 25 min after its first (runs/seventh_clean_run.rst).
 - The cell count is about twice the plan's estimate at the lane count built
   (runs/trial_synthesis.rst, runs/rtl_freeze.rst); runs/cell_breakdown.rst
   breaks it down by unit and cause.
@@ -270,8 +270,8 @@ database and the floorplan and scan check, in about 20 minutes. Other targets:
 | `make floorplan-check` | floorplan and scan targets on the placed database |
 | `make own-checks` | the project's own checks on the final database |
 | `make pin-table PIN_TABLE_LAYOUT="..."` | the pin table of the integration notes, read from the final database (`PIN_TABLE_ODB`) and naming the layout given |
-| `make signoff` | the whole flow to the filled GDS, the views, sign-off and the own checks; sign-off records its figures in runs/signoff.csv, and build/stage_times.txt gets each step's time. The sixth clean run took 3 h 36 min from start to verdict: flow steps 2 h 6 min by their logs (detailed route 43 min, ECO 38 min), sign-off 81 min (runs/sixth_clean_run.rst) |
-| `make release` | the same run with sign-off's release bars (`--release`) in place of `--record`, into `build/signoff/release`: nothing may be open, and the record check compares the run's figures with the committed runs/signoff.csv. Release 1.0 took 3 h 19 min from a fresh clone (runs/release_1.0.rst); it exits non-zero while an own check fails, as `clock_skew` did |
+| `make signoff` | the whole flow to the filled GDS, the views, sign-off and the own checks; sign-off records its figures in runs/signoff.csv, and build/stage_times.txt gets each step's time. The sixth clean run took 3 h 36 min from start to verdict: flow steps 2 h 6 min by their logs (detailed route 43 min, ECO 38 min), sign-off 81 min (runs/sixth_clean_run.rst). The seventh (commit 9421249), whose ECO routes 1,208 nets again, took 2 h 23 min in its flow steps (ECO 53 min) beside a second full run, and its sign-off was stopped by the kernel for want of memory; run again alone, it ended in SIGNOFF PASS after 80 min (runs/seventh_clean_run.rst). Run no second sign-off beside it: two need more than 48 GB |
+| `make release` | the same run with sign-off's release bars (`--release`) in place of `--record`, into `build/signoff/release`: nothing may be open, and the record check compares the run's figures with the committed runs/signoff.csv. Release 1.1 took 3 h 58 min from a fresh clone, beside a second full run, and exited 0 (runs/release_1.1.rst); it exits non-zero while an own check fails, as `clock_skew` did in release 1.0 |
 
 `FLOW_VARIANT` names the flow's folders under `build/flow`, `FLOW_THREADS`
 sets the threads (8 by default), and `SIGNOFF_OUT` and `CHECK_DIR` move the
