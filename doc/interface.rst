@@ -92,9 +92,25 @@ Inhibit and interrupt
 ---------------------
 
 ``stim_inhibit`` is high while the inhibit is enabled and any channel's fail
-flag is set. It rises within 6 cycles of the lane computing the last residual
-of a failing window, whatever ``residual_ready`` does, and in any case before
-that window's last residual word is offered on the residual port.
+flag is set, BIST is busy or the template initializer is busy. It is the output
+of one register and follows each of these one ``core_clk`` cycle later: a fail
+flag, STATUS bist_busy and init_busy, and CONTROL.inhibit_enable. It rises within
+6 cycles of the lane computing the last residual of a failing window, whatever
+``residual_ready`` does, and in any case before that window's last residual
+word is offered on the residual port.
+
+From the cycle in which STATUS bist_busy rises to the last cycle of the
+initializer that follows BIST, bist_busy or init_busy is 1 in every cycle, and
+with the inhibit enabled ``stim_inhibit`` has no low cycle from one cycle after
+bist_busy rises to one cycle after init_busy falls. ``stim_inhibit`` is 0 during
+a core reset and up to the third ``core_clk`` edge after ``core_rst_n`` rises,
+then high for the initializer that follows (about 2,050 cycles, with
+``inhibit_enable`` at its reset value 1). The top must hold stimulation off
+during the block's core reset.
+
+In release 1.1 ``stim_inhibit`` followed the fail flags only, and in the cycle
+after BIST's busy bit fell neither busy bit was set and a tag was accepted
+(erratum of release 1.1, fixed in release 1.2).
 
 ``irq`` is high while any event status bit is set whose interrupt mask bit is
 set. It follows a change of those bits within four ``pclk`` cycles.
@@ -142,7 +158,7 @@ bits    field           reset  meaning
 ======  ==============  =====  ================================================
 [0]     capture_enable  1      tags are accepted
 [1]     update_enable   1      lanes write templates back
-[2]     inhibit_enable  1      fail flags drive ``stim_inhibit``
+[2]     inhibit_enable  1      fail flags, BIST and init drive ``stim_inhibit``
 [6:4]   ema_shift       4      k of the template update, writes limited to 2..6
 ======  ==============  =====  ================================================
 
@@ -194,14 +210,20 @@ Each case gives the outcome, or says that the order is free.
   ready wait and are processed with the zero templates afterwards. A command
   while the initializer is busy is ignored.
 * **Template init after a reset or BIST against tags.** Tags are dropped and
-  counted until it ends.
+  counted until it ends. A tag is judged in the cycle in which it is presented:
+  it is dropped if STATUS bist_busy, or init_busy of a run after a reset or
+  BIST, is 1 in that cycle. There is no cycle between BIST and its initializer
+  in which both busy bits are 0.
+* **Template init command while BIST waits for its quiet point.** Ignored, as
+  is a command while the initializer is busy.
 * **BIST against traffic.** On the start request, tags are refused and
   counted, records are discarded (their windows give no residual words), the
   scheduler pauses and the lanes finish the windows they hold, residual words
   included. Then BIST runs. Samples during BIST are ignored. A_MEN and
   A_BIST_MEN are 0 for one cycle either side of each A_BIST_EN edge. After
   BIST the template initializer runs and every template reads zero. No fail
-  flag is set by BIST, and ``stim_inhibit`` keeps its value.
+  flag is set by BIST. With the inhibit enabled ``stim_inhibit`` is high from
+  one cycle after the start request to one cycle after the initializer ends.
 * **A fifth tag.** A tag that finds four records capturing, or no free record,
   is dropped and counted. A record frees its capturing place as soon as all 64
   windows are captured, so tags every 400 us are all accepted.

@@ -284,6 +284,39 @@ of ``residual_ready``. A testbench assertion in the RTL holds this.
 The inhibit stays asserted while any fail flag is set and the inhibit is
 enabled. Software clears flags by writing ones to them.
 
+While BIST or the template initializer runs, records are discarded or tags are
+dropped and nothing is subtracted, so stimulation in that time would leave its
+artifact in the recording. ``stim_inhibit`` is therefore also asserted, while
+the inhibit is enabled, whenever STATUS shows BIST or the initializer busy
+(after a reset, after BIST or on the command). It is the output of one
+register, so it follows each of these conditions one cycle later:
+
+=====================================================  =======================
+change                                                  ``stim_inhibit``
+=====================================================  =======================
+STATUS bist_busy or init_busy rises                     high one cycle later
+the last busy bit falls, no fail flag set               low one cycle later
+a fail flag is set                                      high one cycle later
+CONTROL.inhibit_enable written                          follows one cycle later
+core reset released by its synchronizer                 high one cycle later
+=====================================================  =======================
+
+From the cycle in which BIST's busy bit rises to the last cycle of the
+initializer that follows it, at least one busy bit is set in every cycle, so
+with the inhibit enabled ``stim_inhibit`` has no low cycle from one cycle after
+the start until one cycle after the initializer ends. During a core reset the
+register is cleared, so ``stim_inhibit`` is 0 during the reset and in the first
+cycle after its synchronizer releases it (up to the third ``core_clk`` edge
+after ``core_rst_n`` rises). It is then high for the initializer that follows,
+about 2,050 cycles with ``inhibit_enable`` at its reset value. The top must hold
+stimulation off during the block's core reset itself.
+
+Release 1.1 differs in two ways. Its ``stim_inhibit`` followed only the fail
+flags, and BIST left it as it was. It also had one cycle after BIST in which
+neither busy bit was set: the BIST controller cleared busy at the edge where it
+started the initializer, which left its idle state only at the next edge, so a
+tag in that cycle was accepted. This is an erratum of release 1.1.
+
 Template initializer
 --------------------
 
@@ -292,7 +325,9 @@ two banks at a time (banks ``2i`` and ``2i + 1`` together), in 2,048 cycles.
 It runs after a core reset, after BIST and on the APB command. On the command it
 first pauses the scheduler and waits for every lane to go idle, while capture
 goes on and tags are still accepted. After a reset or BIST, tags are dropped
-and counted while it runs. Two banks a cycle keep the supply current near the
+and counted while it runs. After BIST the BIST controller starts it while the
+macros leave BIST, so the initializer's busy bit rises at the edge where
+BIST's falls. Two banks a cycle keep the supply current near the
 functional peak.
 
 Bank arbitration
@@ -431,7 +466,8 @@ and so on to C4 with C5) through their BIST ports with March C-::
 using all-zero and all-one words. A_MEN and A_BIST_MEN are held at 0 for one
 cycle either side of each A_BIST_EN edge. Each bank compares its own read
 data and sets its fail bit. At the end the template initializer runs, and the
-scheduler resumes. The TAP reads busy, done and the 14 fail bits.
+scheduler resumes. BIST's busy bit is set from the start request until the
+edge where the initializer's rises. The TAP reads busy, done and the 14 fail bits.
 
 JTAG TAP
 ~~~~~~~~
