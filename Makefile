@@ -15,7 +15,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-.PHONY: all ci model sim bench lock signoff-quick early
+.PHONY: all ci model sim bench lock signoff-quick early formal
 
 all: ci
 
@@ -48,7 +48,17 @@ signoff-quick:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j 8 --out $(BUILD)/signoff/early
 
+# FORMAL (outside CI)
+FORMAL_PROOFS := template_port lane
+
+formal:
+	mkdir -p $(BUILD)/formal
+	for proof in $(FORMAL_PROOFS); do \
+	  sby -f --prefix $(BUILD)/formal/$$proof tests/formal/$$proof.sby || exit 1; \
+	done
+
 -include flow/flow.mk
+-include eco/eco1.mk
 -include scripts/checks.mk
 
-ci: model signoff-quick early floorplan-check
+ci: model signoff-quick eco1-bench early floorplan-check

@@ -35,7 +35,7 @@ floorplan-check: place
 	  --odb $(PLACED_ODB) --report $(FLOW_REPORTS)/floorplan_check.txt
 
 # CLOCK TREE, ROUTING AND FINISH
-.PHONY: cts grt route final views pin-table signoff release
+.PHONY: cts grt route final views view-files pin-table signoff signoff-run signoff-1.1 release release-1.1
 
 cts:
 	$(ORFS) cts
@@ -85,6 +85,9 @@ VIEWS = artifact_subtractor.gds artifact_subtractor.lef artifact_subtractor.v ar
   $(foreach mode,$(VIEWS_MODES),artifact_subtractor_$(mode).sdc)
 
 views: final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-files
+
+view-files:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR) $(dir $(VIEWS_NOMINAL_SPEF))
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=7_views_extract \
@@ -114,26 +117,42 @@ pin-table:
 	python3 scripts/pin_table.py --odb $(PIN_TABLE_ODB) --layout "$(PIN_TABLE_LAYOUT)" --doc doc/integration.rst
 
 # SIGN-OFF
-# Rebuilds every stage that is missing or stale, then runs the sign-off command
-# and the project's own checks side by side. Both run to their end even when
-# the other fails; the own checks' output goes to $(CHECK_DIR)/own_checks.log.
+# make signoff rebuilds every stage that is missing or stale: release 1.1's
+# database, then functional ECO 1 on it (eco/eco1.mk). It then writes the ECO
+# layout's views and runs the sign-off command on the ECO's configuration and
+# the project's own checks side by side. Both run to their end even when the
+# other fails; the own checks' output goes to $(CHECK_DIR)/own_checks.log.
 # The run writes its figures to runs/signoff.csv (--record), for the record
-# check of the next run to compare against once committed.
+# check of the next run to compare against once committed. make signoff-1.1
+# does the same for release 1.1's layout and configuration. Only one sign-off
+# runs at a time: two side by side need more than 48 GB.
 SIGNOFF_OUT = $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?= -j 8 --record
 FLOW_RESULTS_PATH = $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))
 
+signoff: eco1
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run FLOW_VARIANT=eco1 \
+	  SIGNOFF_CONFIG=$(ECO1_CONFIG) CHECK_DESIGN=$(ECO1_DESIGN) \
+	  CHECK_PLACED_ODB=$(patsubst $(CURDIR)/%,%,$(ECO1_START))/3_place.odb \
+	  STAGE_LOGS="$(FLOW_WORK)/logs/ihp-sg13g2/artifact_subtractor/base $(FLOW_WORK)/logs/ihp-sg13g2/artifact_subtractor/eco1"
+
+signoff-1.1: final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run FLOW_VARIANT=base \
+	  SIGNOFF_OUT=$(BUILD)/signoff/release_1.1
+
 # Each flow step's time comes from its log, and the sign-off step's from the
 # clock, in $(STAGE_TIMES).
-FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/artifact_subtractor/$(FLOW_VARIANT)
+STAGE_LOGS ?= $(FLOW_WORK)/logs/ihp-sg13g2/artifact_subtractor/$(FLOW_VARIANT)
 STAGE_TIMES = $(BUILD)/stage_times.txt
 
-signoff: views
+signoff-run: view-files
 	mkdir -p $(CHECK_DIR)
-	$(FLOW_PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_LOGS) > $(STAGE_TIMES)
+	for logs in $(STAGE_LOGS); do \
+	  echo "$$logs"; $(FLOW_PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $$logs; \
+	done > $(STAGE_TIMES)
 	status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks \
-	  FINAL_RESULTS=$(FLOW_RESULTS_PATH) > $(CHECK_DIR)/own_checks.log 2>&1 & checks=$$!; \
+	  FINAL_RESULTS=$(FLOW_RESULTS_PATH) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json > $(CHECK_DIR)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D results=$(FLOW_RESULTS_PATH) --out $(SIGNOFF_OUT) || status=1; \
 	echo "signoff_run_s $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES); \
 	wait $$checks || status=1; \
@@ -142,9 +161,13 @@ signoff: views
 	exit $$status
 
 # RELEASE
-# The same run with sign-off's release bars in place of --record: nothing may
+# The same runs with sign-off's release bars in place of --record: nothing may
 # be open, and the record check compares the run's figures with the committed
 # runs/signoff.csv, which the clean run that preceded the release wrote.
 release:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff \
 	  SIGNOFF_FLAGS="-j 8 --release" SIGNOFF_OUT=$(BUILD)/signoff/release
+
+release-1.1:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-1.1 \
+	  SIGNOFF_FLAGS="-j 8 --release" SIGNOFF_OUT=$(BUILD)/signoff/release_1.1

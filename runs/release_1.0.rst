@@ -77,7 +77,8 @@ structure headers.
 Figures
 -------
 
-These are the figures of the README's targets table that this run made.
+These are the figures that this run made for the README's targets table of
+release 1.0.
 
 =========================================  ===================================
 figure                                     release 1.0
@@ -178,4 +179,4 @@ What the release leaves open
 - TopMetal2 fill needs chip integration's agreement.
 - NW.b1 is reported inside back-to-back macros.
 
-These are the open items of the README.
+These were the open items of the README at release 1.0.

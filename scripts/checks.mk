@@ -10,6 +10,8 @@ CHECK_PLACED_ODB ?= $(FINAL_RESULTS)/3_place.odb
 PIN_ORDER_FILE ?= flow/pin_order.txt
 CHECK_DIR ?= build/checks
 CHECK_PYTHON ?= python3
+CHECK_DESIGN ?= design.json
+CHECK_REFERENCE ?= $(patsubst ./%,%,$(dir $(CHECK_DESIGN))tb/artifact_reference_pkg.sv)
 
 export CHECK_DIR
 
@@ -32,16 +34,16 @@ check-scan-shift:
 	$(CHECK_PYTHON) scripts/check_scan_shift.py --netlist $(FINAL_NETLIST)
 
 check-reset-x:
-	$(CHECK_PYTHON) scripts/check_reset_x.py
+	$(CHECK_PYTHON) scripts/check_reset_x.py --design $(CHECK_DESIGN)
 
 check-bist-netlist:
 	$(CHECK_PYTHON) scripts/check_bist_netlist.py --netlist $(FINAL_NETLIST)
 
 check-memory-fault-rtl:
-	$(CHECK_PYTHON) scripts/check_memory_fault.py
+	$(CHECK_PYTHON) scripts/check_memory_fault.py --design $(CHECK_DESIGN) --reference $(CHECK_REFERENCE)
 
 check-memory-fault:
-	$(CHECK_PYTHON) scripts/check_memory_fault.py --netlist $(FINAL_NETLIST)
+	$(CHECK_PYTHON) scripts/check_memory_fault.py --netlist $(FINAL_NETLIST) --reference $(CHECK_REFERENCE)
 
 check-utilization:
 	$(CHECK_PYTHON) scripts/check_utilization.py --odb $(FINAL_ODB)
@@ -66,6 +68,11 @@ check-ir-drop-bist:
 
 check-pin-order:
 	$(CHECK_PYTHON) scripts/check_pin_order.py --pins $(PIN_ORDER_FILE) --odb $(FINAL_ODB)
+
+# The ECO's changed nets, on its layout only.
+ifeq ($(FLOW_VARIANT),eco1)
+OWN_CHECKS += eco1-nets
+endif
 
 # The SRAM's slow view is the flow's copy with the capacitance limit fixed.
 OWN_CHECKS += clock-skew

@@ -1,0 +1,73 @@
+# FUNCTIONAL ECO 1
+# Release 1.1's final database (flow variant base) is the start. The patched
+# copy of the RTL, model and testbench stands in build/eco1 with a design.json
+# of its own. Its synthesis (variant eco1_synth) is what the ECO's netlist is
+# proved against, and the metal-only change on the database is variant eco1.
+ECO1_COPY = build/eco1
+ECO1_DESIGN = $(ECO1_COPY)/design.json
+ECO1_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv)
+ECO1_CONFIG = signoff/$(DESIGN)_eco1.toml
+ECO1_PLATFORM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/artifact_subtractor
+ECO1_START = $(ECO1_PLATFORM_RESULTS)/base
+ECO1_RESULTS = $(ECO1_PLATFORM_RESULTS)/eco1
+ECO1_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/artifact_subtractor/eco1
+ECO1_SYNTH = $(ECO1_PLATFORM_RESULTS)/eco1_synth/1_2_yosys.v
+ECO1_TOP_LAYER ?= Metal4
+orfs_variant = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_THREADS)
+
+.PHONY: eco1-copy eco1-synth eco1 eco1-bench
+
+# PATCHED COPY
+$(ECO1_DESIGN): eco/eco1.patch eco/patched_design.py design.json $(ECO1_SOURCES)
+	rm -rf $(ECO1_COPY)
+	mkdir -p $(ECO1_COPY)
+	cp -r rtl model tb $(ECO1_COPY)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_COPY) < eco/eco1.patch
+	$(PYTHON) eco/patched_design.py --design design.json --copy $(ECO1_COPY) --output $@
+
+eco1-copy: $(ECO1_DESIGN)
+
+eco1-bench: $(ECO1_DESIGN)
+	cd $(ECO1_COPY) && $(PYTHON) -m pytest -q model
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/eco1_quick
+
+# SYNTHESIS OF THE PATCHED RTL
+$(ECO1_SYNTH): $(ECO1_DESIGN)
+	$(call orfs_variant,eco1_synth) DESIGN_JSON=$(CURDIR)/$(ECO1_DESIGN) synth
+
+eco1-synth: $(ECO1_SYNTH)
+
+# METAL ECO
+# The script writes 6_1_fill.odb of the variant; the flow's report and GDS
+# steps then write its final database, netlist, SPEF and merged GDS, and the
+# fill goes on that GDS as on release 1.1's.
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_START)/6_final.odb eco/eco1.tcl
+	mkdir -p $(subst /results/,/objects/,$(ECO1_RESULTS))
+	cp -r $(subst /results/,/objects/,$(ECO1_START))/macro_lib $(subst /results/,/objects/,$(ECO1_RESULTS))/
+	$(call orfs_variant,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
+	  ECO1_START_ODB=$(ECO1_START)/6_final.odb ECO1_TOP_LAYER=$(ECO1_TOP_LAYER)
+	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+
+$(ECO1_RESULTS)/6_final.filled: $(ECO1_RESULTS)/6_1_fill.odb flow/fill.py
+	$(call orfs_variant,eco1) do-6_report do-gds
+	set -o pipefail; $(FLOW_PYTHON) flow/fill.py --input $(ECO1_RESULTS)/6_1_merged.gds \
+	  --output $(ECO1_RESULTS)/6_final.gds --top artifact_subtractor \
+	  --macro RM_IHPSG13_1P_512x64_c2_bm_bist | tee $(ECO1_REPORTS)/6_fill.txt
+	$(call orfs_variant,eco1) run RUN_SCRIPT=$(CURDIR)/flow/snapshot.tcl RUN_LOG_NAME_STEM=6_snapshot \
+	  SNAPSHOT_IMAGE=$(FLOW_WORK)/routed_eco1.png
+	$(FLOW_PYTHON) eco/compare_masks.py --before $(ECO1_START)/6_final.gds --after $(ECO1_RESULTS)/6_final.gds \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map --output $(ECO1_REPORTS)/eco1_masks.txt
+	touch $@
+
+# CHANGED NETS AT THE SLOW CORNER
+# An own check of the ECO's layout, on the views' slow SPEF.
+.PHONY: check-eco1-nets
+check-eco1-nets:
+	mkdir -p $(CHECK_DIR)
+	$(call orfs_variant,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_nets.tcl RUN_LOG_NAME_STEM=8_eco1_nets \
+	  CORNERS=slow VIEWS_DIR=$(VIEWS_DIR) ECO1_NETS_REPORT=$(CURDIR)/$(CHECK_DIR)/eco1_nets.txt
+	grep -q '^PASS eco1_nets' $(CHECK_DIR)/eco1_nets.txt
+
+eco1: final $(ECO1_SYNTH) $(ECO1_RESULTS)/6_final.filled
