@@ -217,3 +217,78 @@ Second review
        Held address and data are not reset. Each half is released only after
        the other reports itself out of reset.
      - ``test=resets``
+
+ECO 1 review
+------------
+
+Functional ECO 1 (release 1.2: ``stim_inhibit`` while BIST or the template
+initializer runs, built in metal on release 1.1's database) was reviewed
+against the requirements, the interface notes, release 1.1's RTL and the
+sign-off tool's rules for a frozen layout. The run record *Functional ECO 1*
+in runs/ holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - At the edge where the BIST controller leaves BIST_DISABLE it cleared
+       busy and set the initializer's start, and the initializer left
+       INIT_IDLE only at the next edge. In that cycle both STATUS busy bits
+       read 0, no unit refused tags, a tag was accepted, and an inhibit built
+       from the busy bits would drop for one cycle. Erratum of release 1.1.
+     - high
+     - The start is set from BIST_GUARD_OUT, so the initializer's busy bit
+       rises where BIST's falls. Listed as an erratum of release 1.1 in the
+       README and the integration notes.
+     - ``test=bist`` of the patched bench: a tag in every cycle across the end
+       of BIST, a STATUS read placed on the first cycle after BIST's busy bit
+       falls, and ``stim_inhibit`` checked in every cycle from the start to
+       the initializer's end. Against release 1.1's RTL the tag and inhibit
+       checks fail.
+   * - E2
+     - A [frozen] table that lists Metal1 to Metal5 under ``layers`` fails on
+       every ECO route, because listed layers must not change at all.
+     - high
+     - ``layers`` lists Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+       TopMetal2. The ECO's global route gives Metal5 no capacity, so new
+       wires stay on Metal1 to Metal4. The masks that changed are reported
+       from the GDS.
+     - the ECO configuration's ``frozen`` check and goals, with
+       ``nets_rerouted`` recorded
+   * - E3
+     - An ECO configuration with ``design = "design.json"`` runs the bench,
+       coverage, mutants, gate-level runs and ``rtl`` on release 1.1's RTL
+       and testbench, so ``rtl`` fails on the inhibit register and the new
+       tests never run. The own reset and memory fault checks read the same
+       file.
+     - high
+     - The ECO configuration and the own RTL checks read the patched copy's
+       design.json (build/eco1).
+     - the ECO configuration's ``rtl``, bench and mutant items, and own checks
+       ``reset_x`` and ``memory_fault_rtl`` with the patched copy
+   * - E4
+     - The synthesized netlist has no ``init_busy`` net, and the initializer's
+       state bit 0 and ``inhibit_enable`` are kept inverted in their flops,
+       so the inhibit alone takes all four gates of a spare group. An emptied
+       group leaves cells beyond 150 um of a complete group.
+     - medium
+     - The ECO script reads each register's polarity from its cell name and
+       takes no group's last free gate, so the six gates come from four
+       groups. ``spare_distance`` counts a group while its flop and at least
+       one gate are free.
+     - own check ``spare_distance`` on the ECO's layout, with the gates used in
+       the run record
+   * - E5
+     - The bench holds eleven runs and the tool allows twelve, so a new run
+       for each case fails the design check, and the bench already takes
+       about 43 s against the 40 s aim.
+     - medium
+     - The new cases go into the bist, init, inhibit and resets runs, and no
+       run is added.
+     - the ECO configuration's design and bench items

@@ -18,6 +18,23 @@ reads 0x0A510001, the same value as the TAP's IDCODE. In release 1.1
 reported one lane, and the own check ``bist_netlist`` read IDCODE 0x0A510001
 from the final netlist.
 
+Release 1.2 and the erratum of release 1.1
+------------------------------------------
+
+Release 1.2 is release 1.1 with one functional change made in metal only
+(functional ECO 1, run record *Functional ECO 1*). Cells, placement, ports,
+pins, the clock tree and every layer from Via4 up are those of release 1.1.
+Two things differ at the ports:
+
+* ``stim_inhibit`` is also high while BIST or the template initializer runs
+  (after a reset, after BIST or on the COMMAND bit), with ``inhibit_enable``
+  set. In release 1.1 it followed the fail flags only.
+* Erratum of release 1.1: in the core cycle after BIST ends, neither STATUS
+  busy bit was set and a tag presented in that cycle was accepted, although
+  the interface notes drop every tag until the initializer after BIST ends. A
+  chip with release 1.1 should present no tag until STATUS reads both busy
+  bits 0 after a BIST. Release 1.2 has no such cycle.
+
 Outline and layers
 ------------------
 
@@ -232,6 +249,11 @@ reset           minimum  clears                           at the ports
 ==============  =======  ===============================  ==============================
 
 ``wave_out_valid`` stays low for four core cycles after ``core_rst_n`` rises.
+``stim_inhibit`` is low during a core reset and up to the third core cycle
+after ``core_rst_n`` rises, then high while the templates are cleared (about
+2,050 cycles, with ``inhibit_enable`` at its reset value). Its register resets
+to 0, so the top must hold stimulation off itself while the block's core reset
+is asserted.
 An APB access also ends with ``apb_pslverr`` while the core half is in reset
 and until it reports itself out of reset. In scan mode each reset reaches its
 registers straight from its port.
@@ -275,7 +297,9 @@ the specification, section "JTAG TAP"):
 BIST first stops the datapath. Tags are refused, open events are discarded,
 samples are ignored and the lanes finish the windows that they hold. It is
 meant for production test and power-up checks, not for use during recording. It
-sets no fail flag and leaves ``stim_inhibit`` as it was. The own check
+sets no fail flag. With ``inhibit_enable`` set, ``stim_inhibit`` is high from
+one core cycle after the start until one core cycle after the templates are
+cleared, so no stimulation falls in a time when nothing is subtracted. The own check
 ``bist_netlist`` ran it on the final netlist of release 1.1
 with no traffic and read 0x4000 306.8 us after the start, polling every 250
 core cycles.

@@ -12,7 +12,7 @@ ECO1_START = $(ECO1_PLATFORM_RESULTS)/base
 ECO1_RESULTS = $(ECO1_PLATFORM_RESULTS)/eco1
 ECO1_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/artifact_subtractor/eco1
 ECO1_SYNTH = $(ECO1_PLATFORM_RESULTS)/eco1_synth/1_2_yosys.v
-ECO1_TOP_LAYER ?= Metal4
+ECO1_FULL_LAYERS ?= Metal5
 orfs_variant = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_THREADS)
@@ -40,26 +40,46 @@ $(ECO1_SYNTH): $(ECO1_DESIGN)
 eco1-synth: $(ECO1_SYNTH)
 
 # METAL ECO
-# The script writes 6_1_fill.odb of the variant; the flow's report and GDS
-# steps then write its final database, netlist, SPEF and merged GDS, and the
-# fill goes on that GDS as on release 1.1's.
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_START)/6_final.odb eco/eco1.tcl
-	mkdir -p $(subst /results/,/objects/,$(ECO1_RESULTS))
-	cp -r $(subst /results/,/objects/,$(ECO1_START))/macro_lib $(subst /results/,/objects/,$(ECO1_RESULTS))/
-	$(call orfs_variant,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
-	  ECO1_START_ODB=$(ECO1_START)/6_final.odb ECO1_TOP_LAYER=$(ECO1_TOP_LAYER)
-	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+# The script writes 6_1_fill.odb of the variant, and the flow's report step
+# then writes its final database, netlist, DEF and SPEF. The GDS is streamed,
+# filled and compared with release 1.1's mask by mask. As in the flow, each
+# step runs only when the content of an input or output differs from its
+# stamp.
+ECO1_OBJECTS = $(subst /results/,/objects/,$(ECO1_RESULTS))
+ECO1_IMAGE = $(FLOW_WORK)/routed_eco1.png
 
-$(ECO1_RESULTS)/6_final.filled: $(ECO1_RESULTS)/6_1_fill.odb flow/fill.py
-	$(call orfs_variant,eco1) do-6_report do-gds
-	set -o pipefail; $(FLOW_PYTHON) flow/fill.py --input $(ECO1_RESULTS)/6_1_merged.gds \
-	  --output $(ECO1_RESULTS)/6_final.gds --top artifact_subtractor \
-	  --macro RM_IHPSG13_1P_512x64_c2_bm_bist | tee $(ECO1_REPORTS)/6_fill.txt
-	$(call orfs_variant,eco1) run RUN_SCRIPT=$(CURDIR)/flow/snapshot.tcl RUN_LOG_NAME_STEM=6_snapshot \
-	  SNAPSHOT_IMAGE=$(FLOW_WORK)/routed_eco1.png
-	$(FLOW_PYTHON) eco/compare_masks.py --before $(ECO1_START)/6_final.gds --after $(ECO1_RESULTS)/6_final.gds \
+eco1: final $(ECO1_SYNTH)
+	mkdir -p $(ECO1_OBJECTS) $(ECO1_REPORTS)
+	cp -r $(subst /results/,/objects/,$(ECO1_START))/macro_lib $(ECO1_OBJECTS)/
+	$(STAMPED) --stamp $(ECO1_RESULTS)/6_1_fill.stamp \
+	  --inputs $(ECO1_START)/6_final.odb eco/eco1.tcl flow/fastroute.tcl \
+	  --outputs $(ECO1_RESULTS)/6_1_fill.odb \
+	  -- $(call orfs_variant,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
+	  ECO1_START_ODB=$(ECO1_START)/6_final.odb ECO1_FULL_LAYERS=$(ECO1_FULL_LAYERS)
+	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(STAMPED) --stamp $(ECO1_RESULTS)/6_final.stamp --inputs $(ECO1_RESULTS)/6_1_fill.odb \
+	  --outputs $(addprefix $(ECO1_RESULTS)/6_final.,odb def v spef) \
+	  -- $(call orfs_variant,eco1) do-6_report
+	$(call orfs_variant,eco1) $(ECO1_OBJECTS)/klayout.lyt
+	$(STAMPED) --stamp $(ECO1_RESULTS)/6_1_merged.stamp \
+	  --inputs $(ECO1_RESULTS)/6_final.def $(ECO1_OBJECTS)/klayout.lyt \
+	    $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	  --outputs $(ECO1_RESULTS)/6_1_merged.gds \
+	  -- $(call orfs_variant,eco1) do-gds-merged
+	$(STAMPED) --stamp $(ECO1_RESULTS)/6_final.filled --inputs $(ECO1_RESULTS)/6_1_merged.gds flow/fill.py \
+	  --outputs $(ECO1_RESULTS)/6_final.gds \
+	  -- $(FLOW_PYTHON) flow/fill.py --input $(ECO1_RESULTS)/6_1_merged.gds --output $(ECO1_RESULTS)/6_final.gds \
+	  --top artifact_subtractor --macro RM_IHPSG13_1P_512x64_c2_bm_bist "|" tee $(ECO1_REPORTS)/6_fill.txt
+	$(STAMPED) --stamp $(ECO1_IMAGE).stamp --inputs $(ECO1_RESULTS)/6_final.odb flow/snapshot.tcl \
+	  --outputs $(ECO1_IMAGE) \
+	  -- $(call orfs_variant,eco1) run RUN_SCRIPT=$(CURDIR)/flow/snapshot.tcl RUN_LOG_NAME_STEM=6_snapshot \
+	  SNAPSHOT_IMAGE=$(ECO1_IMAGE)
+	$(STAMPED) --stamp $(ECO1_REPORTS)/eco1_masks.stamp \
+	  --inputs $(ECO1_START)/6_final.gds $(ECO1_RESULTS)/6_final.gds eco/compare_masks.py \
+	  --outputs $(ECO1_REPORTS)/eco1_masks.txt \
+	  -- $(FLOW_PYTHON) eco/compare_masks.py --before $(ECO1_START)/6_final.gds --after $(ECO1_RESULTS)/6_final.gds \
 	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map --output $(ECO1_REPORTS)/eco1_masks.txt
-	touch $@
 
 # CHANGED NETS AT THE SLOW CORNER
 # An own check of the ECO's layout, on the views' slow SPEF.
@@ -69,5 +89,3 @@ check-eco1-nets:
 	$(call orfs_variant,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_nets.tcl RUN_LOG_NAME_STEM=8_eco1_nets \
 	  CORNERS=slow VIEWS_DIR=$(VIEWS_DIR) ECO1_NETS_REPORT=$(CURDIR)/$(CHECK_DIR)/eco1_nets.txt
 	grep -q '^PASS eco1_nets' $(CHECK_DIR)/eco1_nets.txt
-
-eco1: final $(ECO1_SYNTH) $(ECO1_RESULTS)/6_final.filled

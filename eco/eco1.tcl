@@ -116,10 +116,20 @@ proc take {kind point} {
 
 # NETS THAT CHANGE
 # Wires of every net whose pins change are destroyed, and the incremental
-# global route then routes those nets alone, on Metal2 to Metal4, so that
-# Metal5 and the top metals keep their masks.
+# global route then routes those nets alone. The routing layers stay as the
+# routes were made, since a lower top layer routes every net on Metal5 again
+# (DRT-0415), but Metal5 has no capacity left for new routes, so that it keeps
+# its mask. The waveform bus stays out of global routing as in the flow.
 source $::env(FLOW_DIR)/fastroute.tcl
-set_routing_layers -signal Metal2-$::env(ECO1_TOP_LAYER)
+foreach layer $::env(ECO1_FULL_LAYERS) {
+  set_global_routing_layer_adjustment $layer 1.0
+}
+set bus_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match wave_* [$bterm getName]]} continue
+  [$bterm getNet] setSpecial
+  lappend bus_nets [$bterm getNet]
+}
 global_route -start_incremental -allow_congestion
 set changed {}
 proc touch {net} {
@@ -207,6 +217,7 @@ foreach net $changed {
 figure nets_changed [llength $changed]
 foreach net $changed { puts $report "net [$net getName]" }
 global_route -end_incremental -allow_congestion
+foreach net $bus_nets { $net clearSpecial }
 set drc_report $::env(REPORTS_DIR)/eco1_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -db_process_node 1 -or_seed 1 -or_k 1 -verbose 1

@@ -46,27 +46,39 @@ grt:
 route:
 	$(ORFS) route
 
-# The flow streams the routed database to 6_1_merged.gds. Metal, Activ and
-# GatPoly fill are added to that stream, and the result is the final GDS.
+# The final database is streamed to 6_1_merged.gds. Metal, Activ and GatPoly
+# fill are added to that stream, and the result is the final GDS.
+# Each step from here on runs only when the content of an input or output
+# differs from the checksums that its stamp recorded (scripts/stamped_step.py),
+# so a second run does nothing. The flow's own final target is not used,
+# because it streams the GDS again on every call.
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/artifact_subtractor/$(FLOW_VARIANT)
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+STAMPED = $(FLOW_PYTHON) scripts/stamped_step.py
+MERGED_GDS = $(FLOW_RESULTS)/6_1_merged.gds
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 FILL_STAMP = $(FLOW_RESULTS)/6_final.filled
 ROUTED_IMAGE = $(FLOW_WORK)/routed.png
 
 final:
-	$(ORFS) final
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FILL_STAMP) $(ROUTED_IMAGE)
-
-$(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_final.odb:
-	$(ORFS) final
-
-$(FILL_STAMP): $(FLOW_RESULTS)/6_1_merged.gds flow/fill.py
-	set -o pipefail; $(FLOW_PYTHON) flow/fill.py --input $< --output $(FINAL_GDS) \
-	  --top artifact_subtractor --macro RM_IHPSG13_1P_512x64_c2_bm_bist | tee $(FLOW_REPORTS)/6_fill.txt
-	touch $@
-
-$(ROUTED_IMAGE): $(FLOW_RESULTS)/6_final.odb flow/snapshot.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/snapshot.tcl RUN_LOG_NAME_STEM=6_snapshot SNAPSHOT_IMAGE=$@
+	$(ORFS) route
+	$(STAMPED) --stamp $(FLOW_RESULTS)/6_final.stamp \
+	  --inputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/finish.tcl $(FLOW_PLATFORM)/fill.json \
+	  --outputs $(addprefix $(FLOW_RESULTS)/6_final.,odb def v sdc spef) \
+	  -- $(ORFS) do-finish
+	$(ORFS) $(FLOW_OBJECTS)/klayout.lyt
+	$(STAMPED) --stamp $(FLOW_RESULTS)/6_1_merged.stamp \
+	  --inputs $(FLOW_RESULTS)/6_final.def $(FLOW_OBJECTS)/klayout.lyt \
+	    $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	  --outputs $(MERGED_GDS) \
+	  -- $(ORFS) do-gds-merged
+	$(STAMPED) --stamp $(FILL_STAMP) --inputs $(MERGED_GDS) flow/fill.py --outputs $(FINAL_GDS) \
+	  -- $(FLOW_PYTHON) flow/fill.py --input $(MERGED_GDS) --output $(FINAL_GDS) \
+	  --top artifact_subtractor --macro RM_IHPSG13_1P_512x64_c2_bm_bist "|" tee $(FLOW_REPORTS)/6_fill.txt
+	$(STAMPED) --stamp $(ROUTED_IMAGE).stamp --inputs $(FLOW_RESULTS)/6_final.odb flow/snapshot.tcl \
+	  --outputs $(ROUTED_IMAGE) \
+	  -- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/snapshot.tcl RUN_LOG_NAME_STEM=6_snapshot SNAPSHOT_IMAGE=$(ROUTED_IMAGE)
 
 # HAND-OFF VIEWS
 # The final database is extracted as sign-off extracts it, at nominal RC with
@@ -152,10 +164,14 @@ signoff-run: view-files
 	done > $(STAGE_TIMES)
 	status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks \
-	  FINAL_RESULTS=$(FLOW_RESULTS_PATH) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json > $(CHECK_DIR)/own_checks.log 2>&1 & checks=$$!; \
+	  OWN_CHECKS="$(filter-out ir-drop-bist,$(OWN_CHECKS))" \
+	  FINAL_RESULTS=$(FLOW_RESULTS_PATH) > $(CHECK_DIR)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D results=$(FLOW_RESULTS_PATH) --out $(SIGNOFF_OUT) || status=1; \
 	echo "signoff_run_s $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES); \
 	wait $$checks || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-ir-drop-bist \
+	  FINAL_RESULTS=$(FLOW_RESULTS_PATH) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	  >> $(CHECK_DIR)/own_checks.log 2>&1 || { status=1; echo "own checks missed: ir-drop-bist" >> $(CHECK_DIR)/own_checks.log; }; \
 	echo "own_checks_s $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES); \
 	cat $(CHECK_DIR)/own_checks.log $(STAGE_TIMES); \
 	exit $$status

@@ -44,11 +44,20 @@ def main():
     parser.add_argument("--scope", default="bist_netlist_tb/dut")
     parser.add_argument("--sdc", default="constraints/bist.sdc")
     parser.add_argument("--spef", help="typical-corner parasitics; else estimated from placement")
-    parser.add_argument("--signoff-report", default="build/signoff/artifact_subtractor/report.json")
+    parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run on the same layout")
     parser.add_argument("--work", default=os.path.join(common.CHECK_DIR, "ir_bist"))
     args = parser.parse_args()
 
     def body():
+        common.need_file(args.signoff_report)
+        try:
+            with open(args.signoff_report) as report:
+                signoff = json.load(report).get("figures", {}).get("ir_drop_pct")
+        except ValueError as error:
+            raise common.CheckError(f"{args.signoff_report} can't be read: {error}")
+        if signoff is None:
+            raise common.CheckError(f"{args.signoff_report} has no ir_drop_pct, so sign-off's ir check did not run")
+
         common.need_file(args.odb, args.saif, args.sdc, common.STDCELL_LIB, common.SRAM_LIB)
         os.makedirs(args.work, exist_ok=True)
         if args.spef:
@@ -90,13 +99,7 @@ def main():
         if not args.spef:
             lines.append("parasitics estimated from placement")
 
-        try:
-            with open(args.signoff_report) as report:
-                figures = json.load(report).get("figures", {})
-            signoff = figures.get("ir_drop_pct")
-            lines.append(f"sign-off's ir_drop_pct at the workload's power: {signoff if signoff is not None else 'not reported'}")
-        except (OSError, ValueError):
-            lines.append(f"sign-off's figure: no report at {args.signoff_report}")
+        lines.append(f"sign-off's ir_drop_pct at the workload's power: {signoff} ({args.signoff_report})")
         return [("ir_drop_bist", f"{worst:.2f}")], worst <= LIMIT_PCT, lines
 
     common.run("ir_drop_bist", body)

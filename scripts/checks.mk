@@ -22,6 +22,8 @@ OWN_CHECKS := scan-shift reset-x bist-netlist memory-fault-rtl memory-fault util
 
 # Every check runs even after a miss, and the target fails if any missed. The
 # IR check reads the activity that the BIST check writes, so it comes after it.
+# It also reads the figure of sign-off's own IR check from SIGNOFF_REPORT, so
+# make signoff runs it once the sign-off run has ended.
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -63,8 +65,11 @@ check-topmetal2-spacing:
 check-waveform-stages:
 	$(CHECK_PYTHON) scripts/check_waveform_stages.py --netlist $(FINAL_NETLIST)
 
+SIGNOFF_REPORT ?= build/signoff/full/report.json
+
 check-ir-drop-bist:
-	$(CHECK_PYTHON) scripts/check_ir_bist.py --odb $(FINAL_ODB) --saif $(CHECK_DIR)/bist_netlist/bist.saif
+	$(CHECK_PYTHON) scripts/check_ir_bist.py --odb $(FINAL_ODB) --saif $(CHECK_DIR)/bist_netlist/bist.saif \
+	  --signoff-report $(SIGNOFF_REPORT)
 
 check-pin-order:
 	$(CHECK_PYTHON) scripts/check_pin_order.py --pins $(PIN_ORDER_FILE) --odb $(FINAL_ODB)
