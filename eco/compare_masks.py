@@ -57,10 +57,20 @@ def main():
             if not (region_before ^ region_after).is_empty():
                 counts[key] = counts.get(key, 0) + 1
         if first is not None and second is not None:
-            placed = [sorted(f"{instance.cell.name} {instance.dcplx_trans}" for instance in cell.each_inst())
+            placed = [{f"{instance.cell.name} {instance.dcplx_trans}" for instance in cell.each_inst()}
                       for cell in (first, second)]
             if placed[0] != placed[1]:
                 cells_differ.append(name)
+
+            # An instance placed in one layout only, such as a via, changes
+            # every layer of its cell.
+            for entry, layout, keys in ((placed[0] - placed[1], before, keys_before),
+                                        (placed[1] - placed[0], after, keys_after)):
+                for cell_name in {line.split(" ", 1)[0] for line in entry}:
+                    cell = layout.cell(cell_name)
+                    for key, index in keys.items():
+                        if not cell.bbox_per_layer(index).empty():
+                            counts[key] = counts.get(key, 0) + 1
 
     with open(args.output, "w") as out:
         out.write(f"cells_with_other_instances {len(cells_differ)} {' '.join(cells_differ[:20])}\n")
