@@ -255,10 +255,12 @@ in runs/ holds the figures.
      - A [frozen] table that lists Metal1 to Metal5 under ``layers`` fails on
        every ECO route, because listed layers must not change at all.
      - high
-     - ``layers`` lists Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
-       TopMetal2. The ECO's global route gives Metal5 no capacity, so new
-       wires stay on Metal1 to Metal4. The masks that changed are reported
-       from the GDS.
+     - ``layers`` lists only what stays: TopVia1, TopMetal1, TopVia2 and
+       TopMetal2. The ECO's global route gives Metal5 no capacity, so its new
+       nets are guided on Metal2 to Metal4, but the detailed router moved two
+       neighbouring nets, one of them on Metal5, so Via4 and Metal5 are not
+       held. The masks that changed (Metal1 to Metal5, Via1 to Via4) are
+       reported from the GDS.
      - the ECO configuration's ``frozen`` check and goals, with
        ``nets_rerouted`` recorded
    * - E3

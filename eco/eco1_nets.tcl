@@ -36,9 +36,10 @@ foreach name $names {
   }
   set setup [get_property $driver slack_max]
   set hold [get_property $driver slack_min]
-  lappend lines [format "net %-40s driver %-36s cap_ff %7.2f slew_ps %7.1f setup_ns %7.3f hold_ns %7.3f" \
-    $name [get_full_name $driver] [expr {$capacitance * 1e15}] [expr {$worst_slew * 1e12}] \
-    [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+  # Pin properties come in the timer's user units (ns), the net's
+  # capacitance in farads.
+  lappend lines [format "net %-40s driver %-36s cap_ff %7.2f slew_ns %6.3f setup_ns %7.3f hold_ns %7.3f" \
+    $name [get_full_name $driver] [expr {$capacitance * 1e15}] $worst_slew $setup $hold]
   if {$setup < 0 || $hold < 0} { incr misses }
 }
 set slews [sta::max_slew_violation_count]

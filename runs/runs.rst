@@ -522,3 +522,13 @@ violation count.
      - 0 after 13 passes; 0 after each of three ECO routes
      - 1.185 mm2
      - seventh_clean_run.rst
+   * - functional ECO 1, first ``make signoff`` in the working checkout (release 1.1 rebuilt from an empty build, then the metal ECO)
+     - ece2b85
+     - verdict: SIGNOFF FAIL (29 passed; failed: antenna, one net that the ECO's route moved); frozen 10 of 10, cells added, removed and moved 0, nets rerouted 22; every own check passed
+     - +0.166 (sign-off)
+     - 0
+     - +0.054
+     - not run (incremental route of 19 nets)
+     - 0 after four passes
+     - 1.185 mm2
+     - functional_eco_1.rst

@@ -25,7 +25,7 @@ The placed design is in runs/placed.png.
 **Release 1.1 is commit 9421249.** `make release` ran from a fresh clone with
 nothing set on the command line and ended in `SIGNOFF PASS artifact_subtractor:
 30 passed; not applicable: frozen, rebuilt, levels, faults`. Every own check
-passed on the same layout, so nothing is pending (runs/release_1.1.rst). RTL
+passed on the same layout, and nothing was pending at that release (runs/release_1.1.rst). RTL
 freeze is declared (runs/rtl_freeze.rst).
 
 ## Targets and results
@@ -79,12 +79,34 @@ Closed:
   mode and a manifest with each view's SHA-256 (doc/integration.rst).
 - Sign-off's power window is the peak of the workload run
   (runs/power_window.rst).
-- Release 1.1 passes sign-off and every own check (above).
+- Release 1.1 passes sign-off and every own check (above). `make final`
+  rebuilds its final database with the recorded SHA-256 (bb815792…) in the
+  ECO 1 session (runs/functional_eco_1.rst).
+- The flow's finish, GDS merge, fill and picture run only when their inputs'
+  content changes, so a second `make signoff` redoes none of them.
+- The global route's alternating checksum is explained: a pin-access list
+  inside OpenDB, equal again from the detailed route on
+  (runs/global_route_checksum.rst).
+- The own check `ir_drop_bist` reads the sign-off report of its own run and
+  fails without it.
 
-Open (nothing is in signoff/pending):
+Open (signoff/pending holds the ECO's antenna miss):
 
-- Release 1.2 (functional ECO 1, metal-only) is in progress. Its figures will
-  be added after its release run.
+- Release 1.2, functional ECO 1, is built but not released. Six spare gates
+  from four groups, joined in metal on release 1.1's database, make
+  `stim_inhibit` follow BIST and the template initializer and close the
+  one-cycle gap after BIST in which release 1.1 accepted a tag (erratum of
+  release 1.1, doc/integration.rst). Its first `make signoff`, at commit
+  ece2b85, ended in `SIGNOFF FAIL artifact_subtractor_eco1: 29 passed;
+  failed: antenna`. Equivalence and `rtl` against the patched RTL, `frozen`
+  (no cell added, removed or moved; TopVia1 and up unchanged, 22 nets
+  rerouted) and every own check passed, with setup +0.166 ns and hold
+  +0.054 ns. The miss is one neighbouring net that the ECO's detailed route
+  moved, now over the antenna ratio (313 against 200), and listed in
+  signoff/pending; the route also changed Metal1 to Metal5 and Via1 to Via4.
+  A trial route that holds every other net kept Metal5, Via4 and that net
+  as they were, and left an antenna miss of its own on `bist_busy`
+  (runs/functional_eco_1.rst). `make release` of the ECO has not run.
 - Run time: release 1.1 took 3 h 58 min from start to verdict beside a
   second full run of the same commit. Two sign-off runs side by side need
   more than the machine's 48 GB: the seventh clean `make signoff`, the second
@@ -95,9 +117,12 @@ Open (nothing is in signoff/pending):
   breaks it down by unit and cause.
 - Four mutants survive sign-off's mutant run because the bench reaches the
   design only through its ports: the parity check of one bank, which only a
-  corrupted memory trips, and three template write-back stalls, which one
-  lane never meets. The own memory-fault checks catch a hand-made copy of the
-  first survivor; the three stalls are not reached (runs/own_check_failures.rst).
+  corrupted memory trips, and three template write-back stalls. The own
+  memory-fault checks catch a hand-made copy of the first survivor
+  (runs/own_check_failures.rst). For the stalls, `make formal` proves with
+  SymbiYosys that they cannot occur at one lane, given that every template
+  request of the lane is granted in its cycle; release 1.2's RTL asserts that
+  in every bench run (runs/write_back_stalls.rst).
 - The kit's density rule for TopMetal2 (TM2.c) asks for fill on a layer that
   belongs to the chip. The fill script adds it, which chip integration must
   agree to.
@@ -109,7 +134,7 @@ Open (nothing is in signoff/pending):
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD,
-OpenSTA, KLayout, Verilator, Icarus Verilog and Python 3 with pytest. The IHP
+OpenSTA, KLayout, Verilator, Icarus Verilog, SymbiYosys (`make formal` only) and Python 3 with pytest. The IHP
 SG13G2 kit is read from `$PDK_ROOT` and never copied.
 
 ## Running
@@ -119,8 +144,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
-the flow through detailed placement, the early sign-off run on the placed
-database and the floorplan and scan check, in about 20 minutes. Other targets:
+the same run of lock, design, bench and mutants on ECO 1's patched copy
+(`make eco1-bench`), the flow through detailed placement, the early sign-off
+run on the placed database and the floorplan and scan check, in about 30
+minutes. Other targets:
 
 | target | what it does |
 |---|---|
@@ -131,8 +158,11 @@ database and the floorplan and scan check, in about 20 minutes. Other targets:
 | `make floorplan-check` | floorplan and scan targets on the placed database |
 | `make own-checks` | the project's own checks on the final database |
 | `make pin-table PIN_TABLE_LAYOUT="..."` | the pin table of the integration notes, read from the final database (`PIN_TABLE_ODB`) and naming the layout given |
-| `make signoff` | the whole flow to the filled GDS, the views, sign-off and the own checks, in 3 h 36 min to 3 h 58 min from a fresh clone (runs/history.rst); sign-off records its figures in runs/signoff.csv, and build/stage_times.txt gets each step's time. Run no second sign-off beside it: two need more than 48 GB |
+| `make signoff` | release 1.1's flow to its filled GDS, then ECO 1 on that database (`make eco1`), the ECO layout's views, sign-off on `signoff/artifact_subtractor_eco1.toml` and the own checks; sign-off records its figures in runs/signoff.csv, and build/stage_times.txt gets each step's time. Each step from the flow's finish on runs only when its inputs' content changes. Run no second sign-off beside it: two need more than 48 GB |
 | `make release` | the same run with sign-off's release bars (`--release`) in place of `--record`, into `build/signoff/release`: nothing may be open, and the record check compares the run's figures with the committed runs/signoff.csv. It exits non-zero while an own check fails |
+| `make signoff-1.1`, `make release-1.1` | the same runs for release 1.1's layout and configuration (3 h 36 min to 3 h 58 min from a fresh clone, runs/history.rst) |
+| `make eco1-copy`, `make eco1-synth`, `make eco1` | ECO 1's patched copy of the RTL, model and bench in build/eco1, its synthesis, and the metal ECO with its GDS and mask report |
+| `make formal` | the SymbiYosys proofs of tests/formal, outside CI |
 
 `FLOW_VARIANT` names the flow's folders under `build/flow`, `FLOW_THREADS`
 sets the threads (8 by default), and `SIGNOFF_OUT` and `CHECK_DIR` move the
@@ -147,10 +177,11 @@ files.
 | `tb/` | top-level testbench and its SV reference |
 | `model/` | Python reference model, its tests and the vector generator |
 | `tests/cases/` | vectors written by `model/make_cases.py` |
+| `tests/formal/` | SymbiYosys proofs that the template write-back never stalls at one lane |
 | `constraints/` | SDC for the flow and the modes `func`, `shift` and `bist` |
 | `flow/` | flow settings and Tcl scripts |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits and pending list |
-| `eco/` | the RTL and model change of release 1.2's ECO, as a patch |
+| `eco/` | functional ECO 1: the RTL, model and bench change as a patch, the metal ECO script and its make rules |
 | `doc/` | specification (`spec.rst`), interface notes (`interface.rst`), integration notes (`integration.rst`) and the review table (`design_review.rst`) |
 | `runs/` | the table of runs (`runs.rst`), the record of each run that decided something, the path to the release (`history.rst`) and `signoff.csv`, written by `signoff run --record` |
