@@ -17,7 +17,7 @@ orfs_variant = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: eco1-copy eco1-synth eco1 eco1-bench
+.PHONY: eco1-copy eco1-synth eco1 eco1-bench eco1-route-trial
 
 # PATCHED COPY
 $(ECO1_DESIGN): eco/eco1.patch eco/patched_design.py design.json $(ECO1_SOURCES)
@@ -89,3 +89,18 @@ check-eco1-nets:
 	$(call orfs_variant,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_nets.tcl RUN_LOG_NAME_STEM=8_eco1_nets \
 	  CORNERS=slow VIEWS_DIR=$(VIEWS_DIR) ECO1_NETS_REPORT=$(CURDIR)/$(CHECK_DIR)/eco1_nets.txt
 	grep -q '^PASS eco1_nets' $(CHECK_DIR)/eco1_nets.txt
+
+# ROUTE TRIAL
+# The same connections, routed with every other net held (runs/functional_eco_1.rst).
+ECO1_TRIAL = $(BUILD)/eco1_trial
+
+eco1-route-trial: final
+	mkdir -p $(ECO1_TRIAL)
+	sed '/^# ROUTE$$/,$$d' eco/eco1.tcl > $(ECO1_TRIAL)/connect.tcl
+	echo 'set out [open $(CURDIR)/$(ECO1_TRIAL)/changed.txt w]; foreach net $$changed { puts $$out [$$net getName] }; close $$out' \
+	  >> $(ECO1_TRIAL)/connect.tcl
+	set -o pipefail; ECO1_CONNECT_TCL=$(CURDIR)/$(ECO1_TRIAL)/connect.tcl ECO1_CHANGED=$(CURDIR)/$(ECO1_TRIAL)/changed.txt \
+	  ECO1_TRIAL_ODB=$(CURDIR)/$(ECO1_TRIAL)/held.odb ECO1_START_ODB=$(ECO1_START)/6_final.odb \
+	  REPORTS_DIR=$(CURDIR)/$(ECO1_TRIAL) FLOW_DIR=$(CURDIR)/flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  ECO1_FULL_LAYERS=$(ECO1_FULL_LAYERS) \
+	  openroad -python -threads 4 -no_splash -exit eco/route_held.py 2>&1 | tee $(ECO1_TRIAL)/route_held.log

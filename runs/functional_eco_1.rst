@@ -153,8 +153,9 @@ on a copy of the placed database with every gate of every third group taken
 Routing that holds every other net
 ----------------------------------
 
-A trial outside the flow tested the hold that the tool notes describe. In one
-session on the start database, after the spare gates were joined, every
+A trial, now ``make eco1-route-trial`` (``eco/route_held.py``), tested
+holding the other nets. In one session on the start database, after the
+spare gates were joined as in ``eco/eco1.tcl``, every
 other net's wire was detached and its shapes (read with ``dbWirePathItr``)
 were written as special wires, its guides were saved and cleared, and the
 net was marked special. The incremental global route and the detailed router
