@@ -58,7 +58,6 @@ formal:
 	done
 
 -include flow/flow.mk
--include eco/eco1.mk
 -include scripts/checks.mk
 
-ci: model signoff-quick eco1-bench early floorplan-check
+ci: model signoff-quick early floorplan-check

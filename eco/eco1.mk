@@ -6,7 +6,7 @@
 ECO1_COPY = build/eco1
 ECO1_DESIGN = $(ECO1_COPY)/design.json
 ECO1_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv)
-ECO1_CONFIG = signoff/$(DESIGN)_eco1.toml
+ECO1_CONFIG = eco/$(DESIGN)_eco1.toml
 ECO1_PLATFORM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/artifact_subtractor
 ECO1_START = $(ECO1_PLATFORM_RESULTS)/base
 ECO1_RESULTS = $(ECO1_PLATFORM_RESULTS)/eco1

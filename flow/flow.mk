@@ -129,28 +129,19 @@ pin-table:
 	python3 scripts/pin_table.py --odb $(PIN_TABLE_ODB) --layout "$(PIN_TABLE_LAYOUT)" --doc doc/integration.rst
 
 # SIGN-OFF
-# make signoff rebuilds every stage that is missing or stale: release 1.1's
-# database, then functional ECO 1 on it (eco/eco1.mk). It then writes the ECO
-# layout's views and runs the sign-off command on the ECO's configuration and
-# the project's own checks side by side. Both run to their end even when the
-# other fails; the own checks' output goes to $(CHECK_DIR)/own_checks.log.
-# The run writes its figures to runs/signoff.csv (--record), for the record
-# check of the next run to compare against once committed. make signoff-1.1
-# does the same for release 1.1's layout and configuration. Only one sign-off
-# runs at a time: two side by side need more than 48 GB.
+# make signoff rebuilds every stage that is missing or stale, writes the
+# layout's views and runs the sign-off command and the project's own checks
+# side by side. Both run to their end even when the other fails; the own
+# checks' output goes to $(CHECK_DIR)/own_checks.log. The run writes its
+# figures to runs/signoff.csv (--record), for the record check of the next run
+# to compare against once committed. Only one sign-off runs at a time: two side
+# by side need more than 48 GB.
 SIGNOFF_OUT = $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?= -j 8 --record
 FLOW_RESULTS_PATH = $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))
 
-signoff: eco1
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run FLOW_VARIANT=eco1 \
-	  SIGNOFF_CONFIG=$(ECO1_CONFIG) CHECK_DESIGN=$(ECO1_DESIGN) \
-	  CHECK_PLACED_ODB=$(patsubst $(CURDIR)/%,%,$(ECO1_START))/3_place.odb \
-	  STAGE_LOGS="$(FLOW_WORK)/logs/ihp-sg13g2/artifact_subtractor/base $(FLOW_WORK)/logs/ihp-sg13g2/artifact_subtractor/eco1"
-
-signoff-1.1: final
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run FLOW_VARIANT=base \
-	  SIGNOFF_OUT=$(BUILD)/signoff/release_1.1
+signoff: final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run FLOW_VARIANT=base
 
 # Each flow step's time comes from its log, and the sign-off step's from the
 # clock, in $(STAGE_TIMES).
@@ -183,7 +174,3 @@ signoff-run: view-files
 release:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff \
 	  SIGNOFF_FLAGS="-j 8 --release" SIGNOFF_OUT=$(BUILD)/signoff/release
-
-release-1.1:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-1.1 \
-	  SIGNOFF_FLAGS="-j 8 --release" SIGNOFF_OUT=$(BUILD)/signoff/release_1.1

@@ -218,7 +218,8 @@ class ArtifactSubtractor:
 
     @property
     def stim_inhibit(self):
-        return self.inhibit_enable and self.fail_flags != 0
+        unit_busy = self.init_busy or self.bist_busy
+        return self.inhibit_enable and (self.fail_flags != 0 or unit_busy)
 
     @property
     def irq(self):

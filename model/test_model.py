@@ -252,5 +252,17 @@ def test_failing_window_sets_flag_and_inhibit():
     assert not block.stim_inhibit
 
 
+def test_inhibit_while_bist_or_init_busy():
+    block = ArtifactSubtractor()
+    for busy in ("init_busy", "bist_busy"):
+        setattr(block, busy, True)
+        assert block.stim_inhibit
+        block.write(model.REG_CONTROL, block.control & ~4)
+        assert not block.stim_inhibit
+        block.write(model.REG_CONTROL, block.control | 4)
+        setattr(block, busy, False)
+        assert not block.stim_inhibit
+
+
 if __name__ == "__main__":
     raise SystemExit(pytest.main([__file__]))

@@ -492,6 +492,17 @@ module artifact_subtractor
     end
   end
 
+  // At one lane only the template initializer goes ahead of the lane, and it
+  // writes only while the lane is idle, so every template request is granted
+  // in its own cycle. The write-back of the lane template port never waits
+  // only because of this.
+  always_ff @(posedge core_clock) begin
+    if (core_reset_n && (LANES == 1)) begin
+      assert (!template_request[0] || template_grant[0])
+        else $error("template request of lane 0 not granted in its cycle");
+    end
+  end
+
   read_return #(.BANKS(CAPTURE_BANKS)) u_capture_return (
     .return_valid (capture_return_valid),
     .return_lane  (capture_return_lane),
@@ -554,6 +565,7 @@ module artifact_subtractor
     .tag_drop        (tag_drop),
     .overrun         (overrun),
     .inhibit_enable  (inhibit_enable),
+    .unit_busy       (init_busy || bist_busy),
     .interrupt_mask  (interrupt_mask),
     .flag_clear      (flag_clear),
     .status_clear    (status_clear),

@@ -95,6 +95,49 @@ module context_tracker
     end
   end
 
+  // TAG DELAY
+  // A record leaves the capturing state five edges after its last sample is
+  // presented, so the tag and the front it saw wait four more cycles before
+  // they are judged. A tag in any cycle after a record's last sample then
+  // finds that record no longer capturing. BIST's discard cancels the tags
+  // still waiting.
+  localparam int TAG_DELAY = 4;
+
+  logic [TAG_DELAY-1:0]            delay_valid;
+  logic [TAG_DELAY-1:0]            delay_permitted;
+  logic [TAG_DELAY-1:0][1:0]       delay_pattern;
+  logic [TAG_DELAY-1:0][7:0]       delay_front;
+  logic [TAG_DELAY-1:0][7:0]       delay_front_behind;
+  logic [TAG_DELAY-1:0][63:0]      delay_at_front;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_valid <= '0;
+      delay_permitted <= '0;
+    end else if (discard) begin
+      delay_valid <= '0;
+      delay_permitted <= '0;
+    end else begin
+      delay_valid <= {delay_valid[TAG_DELAY-2:0], tag_held};
+      delay_permitted <= {delay_permitted[TAG_DELAY-2:0], tag_permitted};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_pattern <= {delay_pattern[TAG_DELAY-2:0], tag_held_pattern};
+    delay_front <= {delay_front[TAG_DELAY-2:0], front_position};
+    delay_front_behind <= {delay_front_behind[TAG_DELAY-2:0], front_behind_position};
+    delay_at_front <= {delay_at_front[TAG_DELAY-2:0], at_front};
+  end
+
+  logic       judged_valid;
+  logic       judged_permitted;
+  logic [1:0] judged_pattern;
+
+  assign judged_valid = delay_valid[TAG_DELAY-1];
+  assign judged_permitted = delay_permitted[TAG_DELAY-1];
+  assign judged_pattern = delay_pattern[TAG_DELAY-1];
+
   // TAG ACCEPT
   // Room for a tag is registered from the counts, for one tag and for two. A
   // record taken in the previous cycle is not yet in the counts, so the second
@@ -131,8 +174,8 @@ module context_tracker
     end
   end
 
-  assign tag_open = tag_permitted && (allocated ? room_two : room_one);
-  assign tag_accept = tag_held && tag_open && !discard;
+  assign tag_open = judged_permitted && (allocated ? room_two : room_one);
+  assign tag_accept = judged_valid && tag_open && !discard;
   assign allocate = {8{tag_accept}} & free & ~lower_free;
 
   // WRITE STAGE ONE, POSITION AGAINST EACH RECORD
@@ -165,8 +208,9 @@ module context_tracker
     end
   end
 
-  // A record taken by a tag in this cycle starts its windows after this
-  // write, so its old start is not carried into stage two.
+  // A record taken by a tag in this cycle was compared with its old start, so
+  // that compare is not carried into stage two. None of its windows can end
+  // this soon after the tag.
   logic        stage_valid;
   logic [5:0]  stage_channel;
   logic [63:0] stage_select;
@@ -314,10 +358,10 @@ module context_tracker
   always_ff @(posedge clk) begin
     for (int r = 0; r < 8; r++) begin
       if (allocate[r]) begin
-        pattern[r] <= tag_held_pattern;
-        start[r] <= front_position;
-        start_behind[r] <= front_behind_position;
-        lag[r] <= ~at_front;
+        pattern[r] <= judged_pattern;
+        start[r] <= delay_front[TAG_DELAY-1];
+        start_behind[r] <= delay_front_behind[TAG_DELAY-1];
+        lag[r] <= ~delay_at_front[TAG_DELAY-1];
       end
     end
   end
@@ -349,7 +393,7 @@ module context_tracker
       tag_drop <= 1'b0;
       overrun <= 1'b0;
     end else begin
-      tag_drop <= tag_held && !tag_open;
+      tag_drop <= judged_valid && !tag_open;
       overrun <= (|pending_hit) || (|held_hit);
     end
   end

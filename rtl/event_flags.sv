@@ -16,6 +16,7 @@ module event_flags
 
   // REGISTER WRITES
   input  logic                    inhibit_enable,
+  input  logic                    unit_busy,      // BIST or template init
   input  logic [3:0]              interrupt_mask,
   input  logic [63:0]             flag_clear,
   input  logic [3:0]              status_clear,
@@ -64,7 +65,7 @@ module event_flags
     end else begin
       fail_flags <= (fail_flags & ~flag_clear) | flag_set;
       event_status <= (event_status & ~status_clear) | status_set;
-      stim_inhibit <= inhibit_enable && (|fail_flags);
+      stim_inhibit <= inhibit_enable && ((|fail_flags) || unit_busy);
       interrupt_level <= |(event_status & interrupt_mask);
     end
   end

@@ -64,16 +64,21 @@ module lane_scheduler
     logic [63:0] ready_channels;
     logic [7:0]  group_ready;       // any ready channel in each group of eight
 
-    // Records with a ready window of this lane, registered to keep the age
-    // search off the pending bits' own cycle. A record that gains its first
-    // window is seen one cycle later, and an older one never loses its place
-    // to a younger one on the same channel, since its window completes first.
+    // Records with a ready window of this lane and their ready channels are
+    // registered together, to keep the age search off the pending bits' own
+    // cycle. The record and its channels then come from one view, so two
+    // windows of a channel that become ready with the same sample leave in
+    // tag order.
+    logic [7:0][63:0] pending_view;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         candidate <= '0;
+        pending_view <= '0;
       end else begin
         for (int r = 0; r < 8; r++) begin
           candidate[r] <= |(pending[r] & LANE_CHANNELS);
+          pending_view[r] <= pending[r] & LANE_CHANNELS;
         end
       end
     end
@@ -91,12 +96,10 @@ module lane_scheduler
       end
       oldest_pending = '0;
       for (int r = 0; r < 8; r++) begin
-        oldest_pending = oldest_pending | (oldest[r] ? pending[r] : 64'd0);
+        oldest_pending = oldest_pending | (oldest[r] ? pending_view[r] : 64'd0);
       end
     end
 
-    // The record and its ready channels are taken from one cycle, so a window
-    // of an older record that completes with the same sample is never passed.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         oldest_record <= '0;
@@ -104,9 +107,9 @@ module lane_scheduler
         group_ready <= '0;
       end else begin
         oldest_record <= oldest;
-        ready_channels <= oldest_pending & LANE_CHANNELS;
+        ready_channels <= oldest_pending;
         for (int g = 0; g < 8; g++) begin
-          group_ready[g] <= |(oldest_pending[8 * g +: 8] & LANE_CHANNELS[8 * g +: 8]);
+          group_ready[g] <= |oldest_pending[8 * g +: 8];
         end
       end
     end

@@ -165,15 +165,17 @@ module mbist_controller (
           end
         end
         BIST_GUARD_OUT: begin
+          // The initializer leaves its idle state at the edge where busy
+          // falls, so that a busy bit is set in every cycle between the two.
           state <= BIST_DISABLE;
           bist_enable <= 1'b0;
+          init_start <= 1'b1;
         end
         BIST_DISABLE: begin
           // The last read is compared in its bank in this cycle.
           state <= BIST_IDLE;
           busy <= 1'b0;
           done <= 1'b1;
-          init_start <= 1'b1;
         end
         default: ;
       endcase

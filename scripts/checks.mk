@@ -74,11 +74,6 @@ check-ir-drop-bist:
 check-pin-order:
 	$(CHECK_PYTHON) scripts/check_pin_order.py --pins $(PIN_ORDER_FILE) --odb $(FINAL_ODB)
 
-# The ECO's changed nets, on its layout only.
-ifeq ($(FLOW_VARIANT),eco1)
-OWN_CHECKS += eco1-nets
-endif
-
 # The SRAM's slow view is the flow's copy with the capacitance limit fixed.
 OWN_CHECKS += clock-skew
 FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
