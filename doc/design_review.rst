@@ -221,11 +221,13 @@ Second review
 ECO 1 review
 ------------
 
-Functional ECO 1 (release 1.2: ``stim_inhibit`` while BIST or the template
-initializer runs, built in metal on release 1.1's database) was reviewed
-against the requirements, the interface notes, release 1.1's RTL and the
-sign-off tool's rules for a frozen layout. The run record *Functional ECO 1*
-in runs/ holds the figures.
+Functional ECO 1 (``stim_inhibit`` while BIST or the template initializer
+runs) was reviewed against the requirements, the interface notes, release
+1.1's RTL and the sign-off tool's rules for a frozen layout. It was first built
+in metal on release 1.1's database. The RTL now carries the change and the
+next layout is built from it, so rows E2 to E4 concern the metal ECO, whose
+patch and scripts in eco/ run at commit 8f1df55. The run record *Functional
+ECO 1* in runs/ holds its figures.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +296,39 @@ in runs/ holds the figures.
      - The new cases go into the bist, init, inhibit and resets runs, and no
        run is added.
      - the ECO configuration's design and bench items
+
+RTL defects after release 1.1
+-----------------------------
+
+Two defects of release 1.1's RTL were found with directed traffic at one and
+at three lanes. Both are repaired in the RTL of the next layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Four records capturing and a tag 1 to 4 cycles after the cycle that
+       presents the oldest record's last sample: the tag was dropped, because
+       it was judged against counts that the record left only five edges
+       after its last sample. Tags every 400 us at 1.92 MS/s in that phase
+       lost every fifth event.
+     - high
+     - The tracker holds the tag and the front it saw four more cycles and
+       judges it then, so a record counts as capturing only up to the cycle
+       that presents its last sample.
+     - ``test=tags``
+   * - D2
+     - Two windows of one channel that end on the same sample while the
+       younger record already has ready windows of the lane: the younger
+       window was handed over first, because the scheduler took the record
+       from registered pending bits and its channels from the current ones.
+     - medium
+     - The scheduler registers each record's ready channels with its
+       candidate bit and takes both from that one view.
+     - ``test=order``

@@ -287,7 +287,8 @@ the specification, section "JTAG TAP"):
 
 1. With ``core_clk`` running and ``core_rst_n`` high, load BIST_CTRL (1000)
    and shift a 1 into its data register. BIST is requested at Update-DR and
-   starts once the lanes are idle and any template clear has ended.
+   starts once the lanes are idle and any template clear has ended. Wait two
+   ``tck`` cycles after ``core_rst_n`` rises; an earlier request is lost.
 2. Load BIST_STATUS (1001) and read its 16 bits until bit 14 (done) is 1 and
    bit 15 (busy) is 0. A pass reads 0x4000. Bits 0 to 7 flag a failing
    template macro T0 to T7, and bits 8 to 13 a failing capture macro C0 to C5.
@@ -296,8 +297,10 @@ the specification, section "JTAG TAP"):
 
 BIST first stops the datapath. Tags are refused, open events are discarded,
 samples are ignored and the lanes finish the windows that they hold. It is
-meant for production test and power-up checks, not for use during recording. It
-sets no fail flag. With ``inhibit_enable`` set, ``stim_inhibit`` is high from
+meant for production test and power-up checks, not for use during recording.
+Stop the front end while BIST runs; one that scans on leaves channels two
+positions apart, losing a sample at each later tag until a core reset. It sets
+no fail flag. With ``inhibit_enable`` set, ``stim_inhibit`` is high from
 one core cycle after the start until one core cycle after the templates are
 cleared, so no stimulation falls in a time when nothing is subtracted. The own check
 ``bist_netlist`` ran it on the final netlist of release 1.1

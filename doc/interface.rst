@@ -124,12 +124,12 @@ listed read as 0 and ignore writes. An access to an address not listed completes
 with ``apb_pslverr`` set, reads 0 and changes nothing. Writes to read-only
 registers are ignored without error.
 
-======  ==================  ======  ============  ============================
+======  ==================  ======  ============  ================================
 offset  register            access  reset         fields
-======  ==================  ======  ============  ============================
+======  ==================  ======  ============  ================================
 0x000   IDENTITY            RO      0x0A510000+L  [31:16] 0x0A51, [3:0] LANES
 0x004   CONTROL             RW      0x00000047    see below
-0x008   COMMAND             WO      0             [0] start template init
+0x008   COMMAND             WO      0             [0] start template init, reads 0
 0x00C   STATUS              RO                    see below
 0x010   THRESHOLD0          RW      0xFFFFFFFF    energy threshold, pattern 0
 0x014   THRESHOLD1          RW      0xFFFFFFFF    pattern 1
@@ -144,7 +144,7 @@ offset  register            access  reset         fields
 0x048   TAG_DROP_COUNT      RC      0             [15:0] tags dropped
 0x04C   OVERRUN_COUNT       RC      0             [15:0] overruns
 0x050   PARITY_COUNT        RC      0             [15:0] template parity errors
-======  ==================  ======  ============  ============================
+======  ==================  ======  ============  ================================
 
 ``L`` in IDENTITY is the lane count built. RC counters saturate at 0xFFFF, are
 cleared by any write and are not changed by a read. OVERRUN_COUNT counts capture
@@ -153,14 +153,14 @@ by ``core_rst_n`` only.
 
 CONTROL:
 
-======  ==============  =====  ================================================
+======  ==============  =====  ================================================================
 bits    field           reset  meaning
-======  ==============  =====  ================================================
+======  ==============  =====  ================================================================
 [0]     capture_enable  1      tags are accepted
 [1]     update_enable   1      lanes write templates back
 [2]     inhibit_enable  1      fail flags, BIST and init drive ``stim_inhibit``
-[6:4]   ema_shift       4      k of the template update, writes limited to 2..6
-======  ==============  =====  ================================================
+[6:4]   ema_shift       4      k of the template update, a write below 2 sets 2, above 6 sets 6
+======  ==============  =====  ================================================================
 
 STATUS:
 
@@ -207,15 +207,14 @@ Each case gives the outcome, or says that the order is free.
   once. Windows already handed over finish, including their write-back and
   residual words. When every lane is idle the initializer writes all
   templates. Tags and samples are taken throughout, and windows that become
-  ready wait and are processed with the zero templates afterwards. A command
-  while the initializer is busy is ignored.
+  ready wait and are processed with the zero templates afterwards.
 * **Template init after a reset or BIST against tags.** Tags are dropped and
   counted until it ends. A tag is judged in the cycle in which it is presented:
   it is dropped if STATUS bist_busy, or init_busy of a run after a reset or
   BIST, is 1 in that cycle. There is no cycle between BIST and its initializer
   in which both busy bits are 0.
-* **Template init command while BIST waits for its quiet point.** Ignored, as
-  is a command while the initializer is busy.
+* **Template init command during BIST.** A command while BIST is busy,
+  waiting or running, is ignored, as is one while the initializer is busy.
 * **BIST against traffic.** On the start request, tags are refused and
   counted, records are discarded (their windows give no residual words), the
   scheduler pauses and the lanes finish the windows they hold, residual words
@@ -225,8 +224,11 @@ Each case gives the outcome, or says that the order is free.
   flag is set by BIST. With the inhibit enabled ``stim_inhibit`` is high from
   one cycle after the start request to one cycle after the initializer ends.
 * **A fifth tag.** A tag that finds four records capturing, or no free record,
-  is dropped and counted. A record frees its capturing place as soon as all 64
-  windows are captured, so tags every 400 us are all accepted.
+  is dropped and counted. A record stops counting as capturing in the cycle
+  after the one that presents the last sample of its windows, so a tag in any
+  later cycle is accepted while at most three older records capture. At 1.92
+  MS/s tags every 400 us are all accepted; at a slower sample rate a tag every
+  400 us can find four records capturing and is dropped.
 * **An overrun.** The sample is written. A pending window that needed the
   position is discarded, one being read is finished as read, and the overrun
   counter and status bit record it.
@@ -237,5 +239,6 @@ Each case gives the outcome, or says that the order is free.
 * **APB access during a reset.** An access during ``presetn`` low, or while the
   core half is in reset or not yet reported out of it, completes with
   ``apb_pslverr`` set, and a write changes nothing. No access is repeated or
-  completed twice after either reset ends.
+  completed twice after either reset ends. A write that either reset cuts may
+  or may not take effect.
 * **BIST start while BIST runs.** Ignored.

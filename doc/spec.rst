@@ -81,8 +81,9 @@ Event records
 
 Eight event records hold the tags. A record is free, capturing or waiting.
 
-* A tag is accepted when tag capture is enabled, the template initializer and
-  BIST are idle, fewer than four records are capturing and a record is free.
+* A tag is accepted when tag capture is enabled, BIST is idle, no initializer
+  run after a reset or BIST is busy, fewer than four records are capturing and
+  a record is free.
   It takes the free record of lowest index, which becomes capturing and the
   youngest record. Otherwise the tag is dropped, the tag drop counter
   increments and the tag drop status bit is set.
@@ -99,15 +100,16 @@ Eight event records hold the tags. A record is free, capturing or waiting.
 * A window is ready once the write of its 48th sample (ring position start +
   47) has been granted at its capture bank. The record keeps a captured bit
   and a pending bit per channel. When all 64 captured bits are set the record
-  becomes waiting, and from then on it no longer counts against the four
-  capturing records.
+  becomes waiting. A record stops counting as capturing in the cycle after the
+  one that presents the last sample of its windows.
 * A waiting record becomes free when no pending bit is left and no lane is
   still reading one of its windows. A new tag never reuses a record in use, so
   the pattern and age of old windows are never overwritten.
 
 The record's age order is kept by an 8 x 8 age matrix. Per-channel template
-order follows from it, because an older tag's window on a channel always
-completes first.
+order follows from it, because an older tag's window on a channel completes
+no later than a younger one's, and the scheduler takes the older record where
+both are ready.
 
 Overrun
 ~~~~~~~
@@ -264,7 +266,8 @@ residuals from two residual buffers while the next window is worked on.
 * Drain: 48 residual words go to the residual merge in sample order.
 
 The budget is 150 cycles from one window's start to the next one's under full
-capture traffic, including the lane's share of the residual port. The bench
+capture traffic (one sample every 8 cycles; faster samples take bank cycles
+from the lanes), including the lane's share of the residual port. The bench
 measures the figures ``event_cycles`` and ``window_cycles`` against the
 limits ``event_cycles * LANES / 64 <= 160`` and ``window_cycles <= 160``.
 
@@ -415,6 +418,8 @@ core_rst_n     120 ns      all core-clock logic: capture pointers, records,
                            lanes, residual FIFO, flags, counters, core
                            registers, BIST controller, the core half of the
                            APB handshake. Then the template initializer runs.
+                           A BIST that is requested, waiting or running is
+                           cancelled and does not run after the reset.
 presetn        120 ns      the APB half of the handshake and the interrupt
                            register. Core registers keep their values.
 trst_n         120 ns      the TAP (to Test-Logic-Reset, IDCODE selected).
@@ -458,7 +463,9 @@ Memory BIST
 
 BIST is started over JTAG and runs on ``core_clk``. It starts only at a quiet
 point: tags are refused, open records are discarded, the scheduler is paused
-and the lanes drain. Then the 14 macros are tested two at a time (T0 with T1,
+and the lanes drain. A tag presented in the cycle of the start request or in
+the three cycles before it is discarded with the open records and is never
+counted as dropped. Then the 14 macros are tested two at a time (T0 with T1,
 and so on to C4 with C5) through their BIST ports with March C-::
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)

@@ -144,10 +144,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
-the same run of lock, design, bench and mutants on ECO 1's patched copy
-(`make eco1-bench`), the flow through detailed placement, the early sign-off
-run on the placed database and the floorplan and scan check, in about 30
-minutes. Other targets:
+the flow through detailed placement, the early sign-off run on the placed
+database and the floorplan and scan check, in about 30 minutes. Other targets:
 
 | target | what it does |
 |---|---|
@@ -158,10 +156,8 @@ minutes. Other targets:
 | `make floorplan-check` | floorplan and scan targets on the placed database |
 | `make own-checks` | the project's own checks on the final database |
 | `make pin-table PIN_TABLE_LAYOUT="..."` | the pin table of the integration notes, read from the final database (`PIN_TABLE_ODB`) and naming the layout given |
-| `make signoff` | release 1.1's flow to its filled GDS, then ECO 1 on that database (`make eco1`), the ECO layout's views, sign-off on `signoff/artifact_subtractor_eco1.toml` and the own checks; sign-off records its figures in runs/signoff.csv, and build/stage_times.txt gets each step's time. Each step from the flow's finish on runs only when its inputs' content changes. Run no second sign-off beside it: two need more than 48 GB |
+| `make signoff` | the flow to the filled GDS, the layout's views, sign-off on `signoff/artifact_subtractor.toml` and the own checks; sign-off records its figures in runs/signoff.csv, and build/stage_times.txt gets each step's time. Each step from the flow's finish on runs only when its inputs' content changes. Run no second sign-off beside it: two need more than 48 GB |
 | `make release` | the same run with sign-off's release bars (`--release`) in place of `--record`, into `build/signoff/release`: nothing may be open, and the record check compares the run's figures with the committed runs/signoff.csv. It exits non-zero while an own check fails |
-| `make signoff-1.1`, `make release-1.1` | the same runs for release 1.1's layout and configuration (3 h 36 min to 3 h 58 min from a fresh clone, runs/history.rst) |
-| `make eco1-copy`, `make eco1-synth`, `make eco1` | ECO 1's patched copy of the RTL, model and bench in build/eco1, its synthesis, and the metal ECO with its GDS and mask report |
 | `make formal` | the SymbiYosys proofs of tests/formal, outside CI |
 
 `FLOW_VARIANT` names the flow's folders under `build/flow`, `FLOW_THREADS`
@@ -182,6 +178,6 @@ files.
 | `flow/` | flow settings and Tcl scripts |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits and pending list |
-| `eco/` | functional ECO 1: the RTL, model and bench change as a patch, the metal ECO script and its make rules |
+| `eco/` | functional ECO 1 in metal on release 1.1's database: the patch, the ECO script, its sign-off configuration and make rules. The RTL now carries the change, so none of it is built or run in CI; it runs at commit 8f1df55 (`make eco1`, `make signoff`) |
 | `doc/` | specification (`spec.rst`), interface notes (`interface.rst`), integration notes (`integration.rst`) and the review table (`design_review.rst`) |
 | `runs/` | the table of runs (`runs.rst`), the record of each run that decided something, the path to the release (`history.rst`) and `signoff.csv`, written by `signoff run --record` |
