@@ -271,6 +271,13 @@ proc shift_offsets {} {
   foreach line [split [read $file] \n] {
     if {[llength $line] != 2} continue
     lassign $line pin slack
+    # An output port has no cell pin to take a delay cell, so its slack is
+    # only counted here and judged by sign-off as it stands.
+    if {[llength [get_pins -quiet $pin]] == 0} {
+      utl::info FLW 995 "Shift-mode hold at port $pin: $slack ns, no delay cell"
+      if {$slack < 0} { incr ::shift_misses }
+      continue
+    }
     dict set offsets $pin [expr {$slack - [pin_slack $pin slack_min]}]
     if {$slack < 0} { incr ::shift_misses }
   }
