@@ -249,6 +249,9 @@ module artifact_subtractor_tb;
   expected_window current_window [CHANNELS];
   int lane_channel [LANES];
   longint lane_last_done [LANES];
+  longint lane_run_start [LANES];   // windows that waited for the lane, back to back
+  int     lane_run_windows [LANES];
+  longint lane_period [LANES];      // their mean spacing
   int lane_held_after_cut [LANES];
   int next_tag_id = 0;
 
@@ -299,6 +302,9 @@ module artifact_subtractor_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_channel[lane] = -1;
       lane_last_done[lane] = 0;
+      lane_run_start[lane] = 0;
+      lane_run_windows[lane] = 0;
+      lane_period[lane] = 0;
     end
     records.delete();
     capturing_records = 0;
@@ -545,6 +551,11 @@ module artifact_subtractor_tb;
       longint interval = cycle - lane_last_done[lane];
       window_cycles_seen = 1'b1;
       if (interval > window_cycles_max) window_cycles_max = interval;
+      lane_run_windows[lane]++;
+      lane_period[lane] = (cycle - lane_run_start[lane]) / lane_run_windows[lane];
+    end else begin
+      lane_run_start[lane] = cycle;
+      lane_run_windows[lane] = 0;
     end
     lane_last_done[lane] = cycle;
     if (!window.optional) required_windows--;
@@ -573,6 +584,9 @@ module artifact_subtractor_tb;
         error($sformatf("unexpected residual word %08h: no window of channel %0d is expected", word, channel));
         return;
       end
+      if (!window.optional && int'(word[29:28]) != window.pattern)
+        error($sformatf("channel %0d: a window of pattern %0d came first, tag %0d of pattern %0d is next in tag order",
+                        channel, word[29:28], window.record.id, window.pattern));
       prepare_window(window);
       window.first_word_cycle = cycle;
       current_window[channel] = window;
@@ -866,6 +880,7 @@ module artifact_subtractor_tb;
   longint scan_number = 0;
   int tag_plan [longint];     // sample index (scan * 64 + channel) to pattern, same cycle
   int idle_tag_plan [longint]; // (sample index) * 64 + idle cycle offset to pattern
+  int gap_plan [longint];     // sample index to the cycles until the next sample
   int value_mode = 0;         // 0 artifacts, 1 vector file, 2 constant table
   int constant_value [CHANNELS];
   int amplitude [CHANNELS];
@@ -960,6 +975,7 @@ module artifact_subtractor_tb;
           int gap;
           index = scan_number * CHANNELS + channel;
           gap = sample_gap + ((gap_random_max > 0) ? $urandom_range(gap_random_max) : 0);
+          if (gap_plan.exists(index)) gap = gap_plan[index];
           if (last_scan_gap > 0 && scan == count - 1) gap = last_scan_gap;
           @(posedge core_clk);
           wait_sample_slot();
@@ -1487,8 +1503,12 @@ module artifact_subtractor_tb;
   endtask
 
   // TEST: ORDER
+  bit order_values_done = 1'b0;
+
   task automatic test_order();
     longint tag_scan;
+    longint period;
+    int pairs;
     apb_write(CONTROL, 32'h27);  // k = 2
     value_mode = 2;
     for (int channel = 0; channel < 32; channel++) constant_value[channel] = 800;
@@ -1506,13 +1526,52 @@ module artifact_subtractor_tb;
     run_scans(14);
     wait_windows_done("order");
     quiet_check("order");
+    check_order_values();
+    order_values_done = 1'b1;
     value_mode = 0;
+
+    // PAIRS OF WINDOWS BEHIND THE YOUNGER TAG'S BACKLOG
+    // Tags after the samples of channels 47 and 51 end both windows of
+    // channels 52 to 63 and 0 to 47 on one sample. The burst before the wrap
+    // leaves the younger tag's windows of channels 52 to 63 waiting. After the
+    // wrap a lane's pairs come twice its window period plus one cycle apart, so
+    // each meets the lane's next hand-over one cycle later than the one before,
+    // and every epoch starts that many cycles later until the period is covered.
+    sample_gap = 8;
+    pairs = 48 / LANES;
+    period = (lane_period[0] > 0) ? lane_period[0] : 150;
+    for (int epoch = 0; epoch * pairs < period; epoch++) begin
+      longint epoch_scan = scan_number;
+      longint wrap = (epoch_scan + 47) * CHANNELS + 63;
+      int pre_gap;
+      plan_idle_tag(epoch_scan, 47, 2, epoch % PATTERNS);
+      plan_idle_tag(epoch_scan, 51, 2, (epoch + 1) % PATTERNS);
+
+      // the lanes finish the older tag's windows in this gap, not the younger's
+      pre_gap = int'(period * ((16 + LANES - 1) / LANES) + period / 4 + epoch * pairs);
+      gap_plan[wrap] = pre_gap;
+      fork
+        run_scans(49);
+        begin
+          longint spacing;
+          while (!(sample_valid && scan_number == epoch_scan + 47 && sample_word[21:16] == 6'd63)) @(negedge core_clk);
+          wait_cycles(pre_gap / 2);
+          if (lane_period[0] > 0) period = lane_period[0];
+          spacing = 2 * period + 1;
+          for (int channel = 0; channel < 48; channel++)
+            gap_plan[wrap + 1 + channel] = int'((channel + 1) * spacing / LANES - channel * spacing / LANES);
+          note($sformatf("order: epoch %0d, lane period %0d, pairs %0d cycles apart", epoch, period, spacing));
+        end
+      join
+      wait_windows_done("order, pairs behind a backlog");
+    end
+    quiet_check("order, pairs behind a backlog");
   endtask
 
   // Words of channel 0 in the order run are checked by value as well.
   int order_channel0_residual [$];
   always @(negedge core_clk) begin
-    if (test_name == "order" && checking && core_rst_n && residual_valid && residual_ready
+    if (test_name == "order" && !order_values_done && checking && core_rst_n && residual_valid && residual_ready
         && residual_data[21:16] == 6'd0 && residual_data[27:22] == 6'd10)
       order_channel0_residual.push_back(int'($signed(residual_data[15:0])));
   end
@@ -2861,6 +2920,66 @@ module artifact_subtractor_tb;
     wait_windows_done("tags, interleaved ages");
     quiet_check("tags, interleaved ages");
 
+    // A TAG JUST AFTER THE OLDEST RECORD'S LAST SAMPLE
+    // Four records capture 12 scans apart, and each test tag comes d cycles
+    // after the last window sample of the oldest one. A spare tag two scans
+    // later is dropped while the test tag captures and takes its place if the
+    // test tag was refused, so every d starts from four capturing records.
+    begin
+      int delays [6] = '{1, 2, 3, 4, 5, 7};
+      longint first_sample [$];   // first window sample of each capturing record, oldest first
+      sample_gap = 10;
+      base = scan_number + 1;
+      for (int i = 0; i < 4; i++) begin
+        plan_tag(base + 12 * i, 5 + 16 * i, i);
+        first_sample.push_back((base + 12 * i) * CHANNELS + 5 + 16 * i);
+      end
+      fork
+        run_scans(1 + 36 + 72 + 48 + 12);
+        for (int k = 0; k < 6; k++) begin
+          longint last;
+          longint spare;
+          int accepted;
+          logic [31:0] status;
+          last = first_sample.pop_front() + CHANNELS * WINDOW - 1;
+          spare = last + 2 * CHANNELS;
+          plan_idle_tag(last / CHANNELS, int'(last % CHANNELS), delays[k], k % PATTERNS);
+          plan_idle_tag(spare / CHANNELS, int'(spare % CHANNELS), 3, (k + 1) % PATTERNS);
+          wait (scan_number >= last / CHANNELS - 1);
+          apb_write(TAG_DROP_COUNT, 0);
+          apb_write(EVENT_STATUS, 32'h2);
+          if (capturing_count() != 4 || records.size() >= 8)
+            error($sformatf("bench: %0d records capturing and %0d live ahead of the tag %0d cycles after the last sample",
+                            capturing_count(), records.size(), delays[k]));
+          accepted = all_tags.size();
+          wait (scan_number > last / CHANNELS);
+          wait_cycles(8);
+          apb_read(TAG_DROP_COUNT, data);
+          apb_read(EVENT_STATUS, status);
+          if (all_tags.size() != accepted + 1)
+            error($sformatf("bench: the model refused the tag %0d cycles after the last sample", delays[k]));
+          if (data != 0 || status[1] !== 1'b0) begin
+            error($sformatf("tags: tag %0d cycles after the last sample of the oldest record dropped, TAG_DROP_COUNT %0d, EVENT_STATUS %08h",
+                            delays[k], data, status));
+
+            // Take the refused tag out of the model so that the spare replaces it.
+            if (all_tags.size() == accepted + 1 && records[records.size() - 1] == all_tags[accepted]) begin
+              void'(records.pop_back());
+              void'(all_tags.pop_back());
+              capturing_records--;
+              model_drop_count++;
+              model_status[1] = 1'b1;
+            end
+            first_sample.push_back(spare + 1);
+          end else begin
+            first_sample.push_back(last + 1);
+          end
+        end
+      join
+      wait_windows_done("tags, after the last sample");
+      quiet_check("tags, after the last sample");
+    end
+
     // BEYOND THE ENVELOPE: ONE SAMPLE A CYCLE, LANES STALLED
     sample_gap = 1;
     while (write_position[0] != 143) run_scans(1);
@@ -2980,7 +3099,7 @@ module artifact_subtractor_tb;
 
   initial begin wait (start_test); if (test_name == "workload") begin test_workload(); test_done = 1'b1; end end
   initial begin wait (start_test); if (test_name == "arithmetic") begin test_arithmetic(); test_done = 1'b1; end end
-  initial begin wait (start_test); if (test_name == "order") begin test_order(); check_order_values(); test_done = 1'b1; end end
+  initial begin wait (start_test); if (test_name == "order") begin test_order(); test_done = 1'b1; end end
   initial begin wait (start_test); if (test_name == "registers") begin test_registers(); test_done = 1'b1; end end
   initial begin wait (start_test); if (test_name == "inhibit") begin test_inhibit(); test_done = 1'b1; end end
   initial begin wait (start_test); if (test_name == "resets") begin test_resets(); test_done = 1'b1; end end
