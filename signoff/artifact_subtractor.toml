@@ -114,6 +114,13 @@ to = ["u_tap_reset_sync.stage_one", "u_tap_reset_sync.stage_two"]
 reason = "TAP reset port, released through its synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["u_apb_slave.*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "a scan chain that ends in the APB flops reaches scan_out, which carries data only in shift mode, where every register runs on tck"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.request_address", "u_apb_slave.request_data", "u_apb_slave.request_write"]
 reason = "held by the APB half from the request toggle until the acknowledge, and taken by the core half only after the synchronized toggle edge"
@@ -129,13 +136,6 @@ scheme = "qualified"
 from = ["capture_banks[*].u_bank.bist_fail", "template_banks[*].u_bank.bist_fail"]
 to = ["u_jtag_tap.data_shift"]
 reason = "the fail bits stop changing before BIST done rises, and the TAP captures them only once the synchronized done is set"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb_slave.*"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "a scan chain that ends in the APB flops reaches scan_out, which carries data only in shift mode, where every register runs on tck"
 
 # STRUCTURE
 
