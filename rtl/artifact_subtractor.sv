@@ -187,6 +187,8 @@ module artifact_subtractor
   logic [LANES-1:0]       release_valid;
   logic [LANES-1:0][2:0]  release_record;
   logic [7:0][63:0]       record_pending;
+  logic [7:0]             record_added;
+  logic [5:0]             record_added_channel;
   logic [7:0][7:0]        record_older;
   logic [7:0][1:0]        record_pattern;
   logic [7:0][7:0]        record_start;
@@ -219,6 +221,8 @@ module artifact_subtractor
     .release_valid         (release_valid),
     .release_record        (release_record),
     .pending               (record_pending),
+    .added_records         (record_added),
+    .added_channel         (record_added_channel),
     .older                 (record_older),
     .pattern               (record_pattern),
     .start                 (record_start),
@@ -248,6 +252,8 @@ module artifact_subtractor
     .rst_n            (core_reset_n),
     .pause            (init_pause || bist_pause),
     .pending          (record_pending),
+    .added_records    (record_added),
+    .added_channel    (record_added_channel),
     .older            (record_older),
     .pattern          (record_pattern),
     .start            (record_start),

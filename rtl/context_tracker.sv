@@ -31,6 +31,8 @@ module context_tracker
 
   // RECORDS, to the scheduler
   output logic [7:0][63:0]        pending,
+  output logic [7:0]              added_records,    // records whose pending bit of added_channel was set at the last edge
+  output logic [5:0]              added_channel,
   output logic [7:0][7:0]         older,            // [i][j] set where record i is older than record j
   output logic [7:0][1:0]         pattern,
   output logic [7:0][7:0]         start,
@@ -242,6 +244,18 @@ module context_tracker
       complete[r] = stage_valid && capturing[r] && stage_at_end[r] && !(|(captured[r] & stage_select));
       pending_hit[r] = stage_valid && !free[r] && stage_in_window[r] && (|(pending[r] & stage_select));
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      added_records <= '0;
+    end else begin
+      added_records <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    added_channel <= stage_channel;
   end
 
   // A window that a lane is reading is only counted, so the lane finishes it

@@ -9,6 +9,8 @@ module lane_scheduler
 
   // RECORDS
   input  logic [7:0][63:0]        pending,
+  input  logic [7:0]              added_records,
+  input  logic [5:0]              added_channel,
   input  logic [7:0][7:0]         older,
   input  logic [7:0][1:0]         pattern,
   input  logic [7:0][7:0]         start,
@@ -64,22 +66,28 @@ module lane_scheduler
     logic [63:0] ready_channels;
     logic [7:0]  group_ready;       // any ready channel in each group of eight
 
-    // Records with a ready window of this lane and their ready channels are
-    // registered together, to keep the age search off the pending bits' own
-    // cycle. The record and its channels then come from one view, so two
-    // windows of a channel that become ready with the same sample leave in
-    // tag order.
+    // Records with a ready window of this lane, registered to keep the age
+    // search off the pending bits' own cycle. Their channels are the pending
+    // bits without those set at the last edge, so the record and its channels
+    // come from one view, and two windows of a channel that become ready with
+    // the same sample leave in tag order. Bits cleared since only drop out.
+    logic [63:0]      added_select;
     logic [7:0][63:0] pending_view;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         candidate <= '0;
-        pending_view <= '0;
       end else begin
         for (int r = 0; r < 8; r++) begin
           candidate[r] <= |(pending[r] & LANE_CHANNELS);
-          pending_view[r] <= pending[r] & LANE_CHANNELS;
         end
+      end
+    end
+
+    always_comb begin
+      added_select = 64'd1 << added_channel;
+      for (int r = 0; r < 8; r++) begin
+        pending_view[r] = pending[r] & LANE_CHANNELS & ~(added_records[r] ? added_select : 64'd0);
       end
     end
 
