@@ -329,6 +329,7 @@ at three lanes. Both are repaired in the RTL of the next layout.
        window was handed over first, because the scheduler took the record
        from registered pending bits and its channels from the current ones.
      - medium
-     - The scheduler registers each record's ready channels with its
-       candidate bit and takes both from that one view.
+     - The scheduler takes the chosen record's channels without the bits set
+       at the last edge, so they come from the same cycle as its registered
+       candidate bits.
      - ``test=order``

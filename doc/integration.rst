@@ -18,13 +18,13 @@ reads 0x0A510001, the same value as the TAP's IDCODE. In release 1.1
 reported one lane, and the own check ``bist_netlist`` read IDCODE 0x0A510001
 from the final netlist.
 
-Release 1.2 and the erratum of release 1.1
-------------------------------------------
+Release 1.2 and the errata of release 1.1
+-----------------------------------------
 
-Release 1.2 is release 1.1 with one functional change made in metal only
-(functional ECO 1, run record *Functional ECO 1*). Cells, placement, ports,
-pins, the clock tree and every layer from Via4 up are those of release 1.1.
-Two things differ at the ports:
+Release 1.2 is a new layout of RTL that carries functional ECO 1 and two
+repairs (run record *Eighth clean run*). Its cells, placement and routing are
+new. The outline, ports, pin order and macro placement follow the same
+floorplan files as release 1.1. Four things differ at the ports:
 
 * ``stim_inhibit`` is also high while BIST or the template initializer runs
   (after a reset, after BIST or on the COMMAND bit), with ``inhibit_enable``
@@ -33,7 +33,17 @@ Two things differ at the ports:
   busy bit was set and a tag presented in that cycle was accepted, although
   the interface notes drop every tag until the initializer after BIST ends. A
   chip with release 1.1 should present no tag until STATUS reads both busy
-  bits 0 after a BIST. Release 1.2 has no such cycle.
+  bits 0 after a BIST.
+* Erratum of release 1.1: with four records capturing, a tag presented 1 to 4
+  core cycles after the cycle that presents the oldest record's last sample
+  was dropped. Stimulation at the highest tag rate in that phase lost every
+  fifth event.
+* Erratum of release 1.1: where two windows of one channel ended on the same
+  sample, the younger tag's window could be processed first, so its residual
+  words came first and the two template updates were applied out of tag
+  order.
+
+Release 1.2 has none of these errata.
 
 Outline and layers
 ------------------
