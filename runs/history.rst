@@ -225,3 +225,14 @@ release                                                    alone
 In release 1.1 and the seventh clean run the ECO routes 1,208 nets again.
 Two sign-off runs side by side need more than the machine's 48 GB, so we
 run no second sign-off beside a full run.
+
+Release 1.2's RTL
+-----------------
+
+Functional ECO 1 was first built in metal on release 1.1's database
+(runs/functional_eco_1.rst). Two defects of release 1.1's RTL then needed RTL
+changes that no metal ECO could make (doc/design_review.rst, rows D1 and D2),
+so release 1.2 is a new layout of RTL that carries ECO 1 and both repairs.
+The eighth clean run (runs/eighth_clean_run.rst) is its first layout, at 8
+threads: flow steps 3 h 0 min by their logs (detailed route 48 min, timing
+ECO 78 min).

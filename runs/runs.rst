@@ -532,3 +532,13 @@ violation count.
      - 0 after four passes
      - 1.185 mm2
      - functional_eco_1.rst
+   * - eighth clean ``make signoff`` from a fresh clone, first layout of release 1.2's RTL
+     - ebd555a (flow), 56fc027 (sign-off)
+     - flow to views; sign-off stopped without a verdict after 4,368 s, every item printed passing but crossings (11 of 13, configuration fixed since); own check utilization 55.30% over its band, every other own check passed
+     - +0.286 (ECO, flow SDC)
+     - 0
+     - +0.056 (ECO)
+     - 0
+     - 0 after the last pass; 0 after each of three ECO routes
+     - 1.242 mm2
+     - eighth_clean_run.rst

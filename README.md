@@ -25,8 +25,9 @@ The placed design is in runs/placed.png.
 **Release 1.1 is commit 9421249.** `make release` ran from a fresh clone with
 nothing set on the command line and ended in `SIGNOFF PASS artifact_subtractor:
 30 passed; not applicable: frozen, rebuilt, levels, faults`. Every own check
-passed on the same layout, and nothing was pending at that release (runs/release_1.1.rst). RTL
-freeze is declared (runs/rtl_freeze.rst).
+passed on the same layout, and nothing was pending at that release (runs/release_1.1.rst). The
+RTL frozen for release 1.1 (runs/rtl_freeze.rst) is changed for release 1.2,
+as listed under Status.
 
 ## Targets and results
 
@@ -71,7 +72,8 @@ Closed:
   a covering test or run for every finding of both reviews (`doc/`).
 - Bit-exact Python model (`model/`) and the self-checking testbench (`tb/`),
   eleven runs, all passing, with coverage and mutants passing in CI.
-- Full RTL at one lane, frozen at commit 533129d (runs/rtl_freeze.rst), and
+- Full RTL at one lane, frozen for release 1.1 at commit 533129d
+  (runs/rtl_freeze.rst) and changed for release 1.2 at commit ebd555a, and
   constraints for `func`, `shift` and `bist` with the crossing entries.
 - The flow to the filled GDS, and the hand-off views of `make views`: the
   filled GDS, LEF with the twenty TopMetal1 feed points, the netlist and the
@@ -79,9 +81,16 @@ Closed:
   mode and a manifest with each view's SHA-256 (doc/integration.rst).
 - Sign-off's power window is the peak of the workload run
   (runs/power_window.rst).
-- Release 1.1 passes sign-off and every own check (above). `make final`
-  rebuilds its final database with the recorded SHA-256 (bb815792…) in the
-  ECO 1 session (runs/functional_eco_1.rst).
+- Release 1.1 passes sign-off and every own check (above). Its tag
+  `release-1.1` rebuilds its final database with the recorded SHA-256
+  (bb815792…), last shown at commit 8f1df55 (runs/functional_eco_1.rst).
+- The RTL of release 1.2 (commit ebd555a and on) carries functional ECO 1
+  and repairs two defects of release 1.1 (doc/design_review.rst, rows D1 and
+  D2): a tag 1 to 4 cycles after the oldest record's last sample was dropped
+  with four records capturing, and two windows of one channel that end on
+  the same sample could be processed younger tag first. The tags and order
+  runs each gained a case that fails on the RTL before the repair and passes
+  after it, at one and at three lanes (runs/eighth_clean_run.rst).
 - The flow's finish, GDS merge, fill and picture run only when their inputs'
   content changes, so a second `make signoff` redoes none of them.
 - The global route's alternating checksum is explained: a pin-access list
@@ -90,23 +99,31 @@ Closed:
 - The own check `ir_drop_bist` reads the sign-off report of its own run and
   fails without it.
 
-Open (signoff/pending holds the ECO's antenna miss):
+Open (signoff/pending is empty):
 
-- Release 1.2, functional ECO 1, is built but not released. Six spare gates
-  from four groups, joined in metal on release 1.1's database, make
-  `stim_inhibit` follow BIST and the template initializer and close the
-  one-cycle gap after BIST in which release 1.1 accepted a tag (erratum of
-  release 1.1, doc/integration.rst). Its first `make signoff`, at commit
-  ece2b85, ended in `SIGNOFF FAIL artifact_subtractor_eco1: 29 passed;
-  failed: antenna`. Equivalence and `rtl` against the patched RTL, `frozen`
-  (no cell added, removed or moved; TopVia1 and up unchanged, 22 nets
-  rerouted) and every own check passed, with setup +0.166 ns and hold
-  +0.054 ns. The miss is one neighbouring net that the ECO's detailed route
-  moved, now over the antenna ratio (313 against 200), and listed in
-  signoff/pending; the route also changed Metal1 to Metal5 and Via1 to Via4.
-  A trial route that holds every other net kept Metal5, Via4 and that net
-  as they were, and left an antenna miss of its own on `bist_busy`
-  (runs/functional_eco_1.rst). `make release` of the ECO has not run.
+- Release 1.2 is not made. Its first layout, the eighth clean run (flow from
+  a fresh clone of commit ebd555a, runs/eighth_clean_run.rst), met timing in
+  the flow (setup +0.286 ns, hold +0.056 ns after the timing ECO, no
+  overflow, 0 router violations). Its sign-off failed the crossings item on a
+  scan chain that now ends in an APB register; the configuration is fixed
+  (commit 3e90439), and the item alone then passed 13 of 13 on that layout.
+  The own check `utilization` read 55.30% against its 49 to 55% band, after
+  the repairs added about 850 flops; commit a707522 removes 498 of them, and
+  its layout has not run.
+  Every other sign-off item that printed by the time this session had to
+  land passed, slack 60 of 60 and electrical 28 of 28 among them, and no
+  verdict was printed.
+- Functional ECO 1 in metal on release 1.1's database is no longer the way
+  to release 1.2, since the two repairs are not metal changes. Its first
+  `make signoff` at commit ece2b85 ended in `SIGNOFF FAIL
+  artifact_subtractor_eco1: 29 passed; failed: antenna`
+  (runs/functional_eco_1.rst). Its patch, scripts and configuration stay in
+  eco/ and run at commit 8f1df55.
+- At three lanes the bench's workload and resets runs fail, before and after
+  the repairs; the block is built with one lane.
+- A tag presented in the cycle of a BIST start request or the three cycles
+  before it is discarded and never counted as dropped, even where four
+  records capture (doc/spec.rst, "Memory BIST").
 - Run time: release 1.1 took 3 h 58 min from start to verdict beside a
   second full run of the same commit. Two sign-off runs side by side need
   more than the machine's 48 GB: the seventh clean `make signoff`, the second
