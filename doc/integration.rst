@@ -298,7 +298,7 @@ the specification, section "JTAG TAP"):
 1. With ``core_clk`` running and ``core_rst_n`` high, load BIST_CTRL (1000)
    and shift a 1 into its data register. BIST is requested at Update-DR and
    starts once the lanes are idle and any template clear has ended. Wait two
-   ``tck`` cycles after ``core_rst_n`` rises; an earlier request is lost.
+   ``tck`` cycles after ``core_rst_n`` rises; an earlier request may be lost.
 2. Load BIST_STATUS (1001) and read its 16 bits until bit 14 (done) is 1 and
    bit 15 (busy) is 0. A pass reads 0x4000. Bits 0 to 7 flag a failing
    template macro T0 to T7, and bits 8 to 13 a failing capture macro C0 to C5.
