@@ -628,6 +628,17 @@ module artifact_subtractor_tb;
     return required_windows;
   endfunction
 
+  // RESET EDGES
+  // A reset that reaches its pin exactly at a sample point may clear the
+  // outputs later in the same time step, so they are judged from the next
+  // sample point on. Each reset leads its pin by 200 ps, which gives the time
+  // of that edge before the pin moves.
+  longint core_reset_fall_ps = -1;
+  longint apb_reset_fall_ps = -1;
+
+  always @(negedge core_rst_n) core_reset_fall_ps = to_ps($realtime) + 200;
+  always @(negedge presetn) apb_reset_fall_ps = to_ps($realtime) + 200;
+
   // PORT MONITOR
   logic         last_residual_valid = 1'b0;
   logic         last_residual_ready = 1'b0;
@@ -640,12 +651,14 @@ module artifact_subtractor_tb;
   int           inhibit_changes = 0;
 
   always @(negedge core_clk) begin
+    bit reset_edge_now;
+    reset_edge_now = !core_rst_n_pin && to_ps($realtime) == core_reset_fall_ps;
     if (!core_rst_n_pin) begin
       if (!in_core_reset) begin
         in_core_reset = 1'b1;
         model_reset();
       end
-      if (checking) begin
+      if (checking && !reset_edge_now) begin
         if (residual_valid !== 1'b0) error("residual_valid is not low during core reset");
         if (stim_inhibit !== 1'b0) error("stim_inhibit is not low during core reset");
         if (wave_out_valid !== 1'b0) error("wave_out_valid is not low during core reset");
@@ -700,7 +713,7 @@ module artifact_subtractor_tb;
       if (wave_out_data !== wave_data_history[1])
         error($sformatf("wave_out_data %032h, expected %032h", wave_out_data, wave_data_history[1]));
       if (!core_rst_n_pin || cycle <= core_release_cycle + 2) begin
-        if (wave_out_valid !== 1'b0) error("wave_out_valid high during or just after core reset");
+        if (wave_out_valid !== 1'b0 && !reset_edge_now) error("wave_out_valid high during or just after core reset");
       end else if (cycle > core_release_cycle + 5) begin
         if (wave_out_valid !== wave_valid_history[1])
           error($sformatf("wave_out_valid %b, expected %b", wave_out_valid, wave_valid_history[1]));
@@ -809,7 +822,8 @@ module artifact_subtractor_tb;
   always @(negedge pclk) begin
     if (checking && presetn_pin && $isunknown({apb_pready, apb_pslverr, irq}))
       error("APB control output unknown after reset");
-    if (checking && !presetn_pin && apb_psel && apb_penable && !(apb_pready && apb_pslverr))
+    if (checking && !presetn_pin && to_ps($realtime) != apb_reset_fall_ps
+        && apb_psel && apb_penable && !(apb_pready && apb_pslverr))
       error("APB access during presetn low does not complete at once with pslverr");
   end
 
@@ -1402,20 +1416,25 @@ module artifact_subtractor_tb;
   // The seventh tag is placed late enough that its windows meet no backlog,
   // and the tags after it capture at the burst rate while it is processed
   // but become ready only after it ends, so it gives the event figure.
+  // Every tag must also find fewer than four records capturing. The third tag
+  // captures until scan 73 on channels 0 to 13, and the fourth to sixth until
+  // scans 85, 97 and 109, so at two or three lanes the seventh tag waits for
+  // scan 74 and the three after it keep 12 scans from it and each other.
   task automatic test_workload();
     longint base = scan_number;
     longint isolated_scan;
     int event_scans = (CHANNELS * 160 / LANES) / 512 + 2;
+    int follow_scans = (event_scans > 12) ? event_scans : 12;
     wave_percent = 100;
     sample_gap = 8;
     for (int pattern = 0; pattern < PATTERNS; pattern++)
       apb_write(THRESHOLD0 + 12'(4 * pattern), 32'h0100_0000);
     for (int i = 0; i < 6; i++) plan_tag(base + 1 + 12 * i, 7 * i, i % PATTERNS);
     isolated_scan = base + 1 + 6 * event_scans;
-    if (isolated_scan < base + 73) isolated_scan = base + 73;
+    if (isolated_scan < base + 74) isolated_scan = base + 74;
     plan_tag(isolated_scan, 0, 2);
-    for (int i = 1; i <= 3; i++) plan_tag(isolated_scan + event_scans + 12 * (i - 1), 7 * i, (i + 2) % PATTERNS);
-    run_scans(isolated_scan - base + event_scans + 24 + 48 + 2);
+    for (int i = 1; i <= 3; i++) plan_tag(isolated_scan + follow_scans + 12 * (i - 1), 7 * i, (i + 2) % PATTERNS);
+    run_scans(isolated_scan - base + follow_scans + 24 + 48 + 2);
     wait_windows_done("workload");
     report_figures(1'b1);
     if (all_tags.size() != 10) error($sformatf("workload: %0d tags accepted, 10 expected", all_tags.size()));
