@@ -54,7 +54,8 @@ Plan review
      - 150-cycle budget (3,300 cycles at three lanes). Bank connectivity is
        derived from ``LANES`` when the RTL is elaborated.
      - trial synthesis record in runs/, ``test=workload`` at the lane count
-       built
+       built, and in a local build at three lanes 3,160 event cycles
+       (runs/bench_lane_counts.rst)
    * - R5
      - BIST started in mid-traffic. A_BIST_EN rises while accesses are
        granted, BIST backgrounds overwrite captured samples, lanes process

@@ -552,3 +552,13 @@ violation count.
      - 0 after the last pass; 0 after each of four ECO routes
      - 1.177 mm2
      - ninth_clean_run.rst
+   * - bench at two and three lanes, local Verilator builds
+     - aaafa3a
+     - bench only: 11 of 11 runs pass at two and at three lanes; the resets run passes seeds 2 to 25 at one and three lanes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not built
+     - bench_lane_counts.rst

@@ -127,8 +127,10 @@ Open (signoff/pending is empty):
   artifact_subtractor_eco1: 29 passed; failed: antenna`
   (runs/functional_eco_1.rst). Its patch, scripts and configuration stay in
   eco/ and run at commit 8f1df55.
-- At three lanes the bench's workload and resets runs fail, before and after
-  the repairs; the block is built with one lane.
+- The block is built with one lane. The bench passes its eleven runs in
+  local builds at two and three lanes (commit aaafa3a,
+  runs/bench_lane_counts.rst), but no layout and no sign-off has been made
+  at those counts.
 - A tag presented in the cycle of a BIST start request or the three cycles
   before it is discarded and never counted as dropped, even where four
   records capture (doc/spec.rst, "Memory BIST").
