@@ -490,7 +490,10 @@ proc clock_figures {stage} {
   eco_figure ${stage}_register_skew_ns [format %.3f [expr {([lindex $arrivals end 1] - [lindex $arrivals 0 1]) * 1e9}]]
   set leads {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [set lead [macro_lead $inst]] ne ""} { lappend leads $lead }
+    if {[[$inst getMaster] isBlock] && [set lead [macro_lead $inst]] ne ""} {
+      lappend leads $lead
+      utl::info FLW 985 [format "ECO %s lead of %s %.3f ns" $stage [$inst getName] [expr {$lead * 1e9}]]
+    }
   }
   eco_figure ${stage}_macro_lead_least_ns [format %.3f [expr {[tcl::mathfunc::min {*}$leads] * 1e9}]]
   eco_figure ${stage}_macro_lead_most_ns [format %.3f [expr {[tcl::mathfunc::max {*}$leads] * 1e9}]]
