@@ -246,3 +246,13 @@ passing. Its flow steps took 2 h 30 min at 8
 threads (detailed route 40 min, ECO 66 min). The timing ECO left setup at
 -0.454 ns and one slew miss at a macro pin, and sign-off failed ``slack`` and ``electrical``
 on them: the ECO's repair on estimates had built chains of size-1 buffers.
+
+Since commits ae20627 and db7c21e the ECO sizes on the extracted wires,
+repairs setup without buffering and buffers slow drivers that have no larger
+size. The tenth clean run (runs/tenth_clean_run.rst), from commit 168e67a,
+kept the ninth run's databases up to the detailed route bit for bit; its ECO
+ended at setup +0.284 ns, and sign-off passed every item (``SIGNOFF PASS``,
+29 passed). The own check ``clock_skew`` failed: capture bank 0's macro led
+its read registers by 0.506 ns against at most 0.5 ns, having grown past the
+limit in the ECO's own routes after the ECO had judged it under the limit.
+Commit 128a29a lowers the ECO's lead limit to 0.45 ns for that margin.

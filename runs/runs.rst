@@ -552,6 +552,16 @@ violation count.
      - 0 after the last pass; 0 after each of four ECO routes
      - 1.177 mm2
      - ninth_clean_run.rst
+   * - tenth clean ``make signoff`` from a fresh clone, with the mended timing ECO
+     - 168e67a
+     - verdict: SIGNOFF PASS (29 passed); own check clock_skew failed (capture bank 0 macro lead 0.506 ns, at most 0.5), every other own check passed
+     - +0.284 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0 after the last pass; 0 after each of three ECO routes
+     - 1.178 mm2
+     - tenth_clean_run.rst
    * - bench at two and three lanes, local Verilator builds
      - aaafa3a
      - bench only: 11 of 11 runs pass at two and at three lanes; the resets run passes seeds 2 to 25 at one and three lanes

@@ -101,26 +101,17 @@ Closed:
 
 Open (signoff/pending is empty):
 
-- Release 1.2 is not made. Its latest layout, the ninth clean run (`make
-  signoff` from a fresh clone of commit 8e807fc, runs/ninth_clean_run.rst),
-  failed sign-off on two items: `slack`, setup -0.454 ns at slow in func and
-  bist (7 endpoints, TNS -1.456 ns, the worst in template bank 2's BIST
-  compare), and `electrical`, a slew of 0.607 ns against 0.595 ns at one
-  macro bit-mask pin. Both misses were left by the flow's timing ECO on the
-  routed database, whose repair on estimated wires built chains of size-1 buffers
-  and left one slow net as it was. The verdict was `SIGNOFF FAIL
-  artifact_subtractor (not signed off): 27 passed; failed: slack,
-  electrical`; every other item passed, hold at +0.043 ns worst.
-  Since commit ae20627, `flow/eco.tcl` upsizes the driver of any net over its slew limit
-  on the extraction and repairs setup on estimates without buffering. A trial
-  of that stage alone on the ninth run's routes ended with no slew miss and
-  one setup miss, -0.439 ns on the same BIST compare path, whose size-1 gates
-  drive long wires at slews up to 1.5 ns. A second trial that also buffers
-  such slow drivers where the kit has no larger size ended at setup +0.284 ns,
-  hold +0.072 ns, no slew miss; no full run or sign-off has these changes yet.
-  Every own check passed, `utilization` at 54.23%
-  within its 49 to 55% band (the eighth run, before the tie cells were
-  shared, read 55.30%; runs/eighth_clean_run.rst).
+- Release 1.2 is not made. Its latest layout, the tenth clean run (`make
+  signoff` from a fresh clone of commit 168e67a, runs/tenth_clean_run.rst),
+  passed sign-off: `SIGNOFF PASS artifact_subtractor: 29 passed; not
+  applicable: frozen, rebuilt, levels, faults, record`, setup +0.284 ns at
+  slow in func and bist, hold +0.054 ns worst, IR drop 0.657%. It failed one
+  own check, `clock_skew`: capture bank 0's macro led its read registers by
+  0.506 ns against at most 0.5 ns (register skew 0.337 ns passed). The timing
+  ECO had judged that lead under its limit before its own routes moved it.
+  Commit 128a29a lowers the ECO's lead limit from 0.5 to 0.45 ns; no sign-off
+  has that change yet. Every other own check passed, `utilization` at 54.25%
+  within its 49 to 55% band.
 - Functional ECO 1 in metal on release 1.1's database is no longer the way
   to release 1.2, since the two repairs are not metal changes. Its first
   `make signoff` at commit ece2b85 ended in `SIGNOFF FAIL
