@@ -35,7 +35,7 @@ floorplan-check: place
 	  --odb $(PLACED_ODB) --report $(FLOW_REPORTS)/floorplan_check.txt
 
 # CLOCK TREE, ROUTING AND FINISH
-.PHONY: cts grt route final views view-files pin-table signoff signoff-run signoff-1.1 release release-1.1
+.PHONY: cts grt route final views view-files pin-table signoff signoff-run release
 
 cts:
 	$(ORFS) cts

@@ -81,8 +81,8 @@ Closed:
   mode and a manifest with each view's SHA-256 (doc/integration.rst).
 - Sign-off's power window is the peak of the workload run
   (runs/power_window.rst).
-- Release 1.1 passes sign-off and every own check (above). Its tag
-  `release-1.1` rebuilds its final database with the recorded SHA-256
+- Release 1.1 passes sign-off and every own check (above). Its commit,
+  9421249, rebuilds its final database with the recorded SHA-256
   (bb815792…), last shown at commit 8f1df55 (runs/functional_eco_1.rst).
 - The RTL of release 1.2 (commit ebd555a and on) carries functional ECO 1
   and repairs two defects of release 1.1 (doc/design_review.rst, rows D1 and
