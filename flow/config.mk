@@ -183,19 +183,20 @@ export ECO_WIRE_SCALE ?= 1.35
 export ECO_HOLD_MARGIN ?= 0.1
 export ECO_ROUNDS ?= 1
 # The stage balances the clock again on the extracted wires (eco.tcl): a macro
-# leading its read registers by more than ECO_LEAD_MOST ns takes a delay cell
-# at its clock buffer, and registers before the densest ECO_SKEW_WINDOW ns of
-# register clock arrivals take one at their clock pins. Both are read on late
-# arrivals at slow, which carry the constraints' 5% late derate and so read
-# 5% above the own check clock_skew's midway arrivals: 0.45 and 0.38 here are
-# 0.429 and 0.362 ns there, against the specification's 0.5 and 0.40 ns. The
-# margins are for the wires that the stage's own route changes: on the tenth
-# clean run's routes, with 0.5 here, capture bank 0 read under 0.5 ns before
-# the stage and so took no delay cell, and after the stage's own routes it
-# read 0.531 ns, 0.506 ns in the own check. The smallest delay cell (0.13 ns)
-# goes in only where the lead is 0.065 ns or more over the 0.4 ns aimed at
-# (delay_cell in clock_points.tcl), so leads up to 0.465 ns stay as they are.
+# leading its read registers by more than ECO_LEAD_MOST ns takes the cell in
+# front of its clock buffer that brings the lead nearest ECO_LEAD_AIM ns, and
+# registers before the densest ECO_SKEW_WINDOW ns of register clock arrivals
+# take one at their clock pins. All are read on late arrivals at slow, which
+# carry the constraints' 5% late derate and so read 5% above the own check
+# clock_skew's midway arrivals: 0.45, 0.42 and 0.38 here are 0.429, 0.40 and
+# 0.362 ns there, against the specification's lead of 0.3 to 0.5 ns and skew
+# of at most 0.40 ns. The margins are for the wires that the stage's own
+# route changes, which moved leads by up to 0.044 ns in the tenth and
+# eleventh clean runs: in the tenth, with 0.5 here, capture bank 0 read
+# 0.487 ns before the stage, took no cell, and read 0.506 ns in the own
+# check after the stage's routes.
 export ECO_LEAD_MOST ?= 0.45
+export ECO_LEAD_AIM ?= 0.42
 export ECO_SKEW_WINDOW ?= 0.38
 
 # FINISH

@@ -466,8 +466,8 @@ proc near_limit_pins {nets share} {
 # register at 3.067 ns, 0.025 ns before any other, set register skew at
 # 0.401 ns against 0.40 ns. Here, on the extracted wires at slow:
 # - a macro that leads its read registers by more than ECO_LEAD_MOST gets a
-#   delay cell in front of its clock buffer, towards 0.4 ns, as at the
-#   global route, where the limit is 0.5 ns too;
+#   cell in front of its clock buffer, the one of several that brings the
+#   lead nearest ECO_LEAD_AIM;
 # - the core clock's register clock pins are sorted by arrival, the window of
 #   ECO_SKEW_WINDOW that holds the most of them is found (the later one where
 #   two hold as many), and each register that runs before it gets a delay
@@ -527,9 +527,48 @@ proc delay_early_registers {window prefix} {
   if {$late} { utl::warn FLW 969 "$late register clock pins after the window of [expr {$window * 1e9}] ns, left as they are" }
   return [list $cells $late]
 }
+# A macro that leads by more than the given most takes a cell in front of its
+# clock buffer. Each cell of ::eco_lead_cells stands there in turn, the lead
+# is read again, and the cell that brings it nearest the aim stays. A fixed
+# delay per cell does not serve here: in the eleventh clean run a
+# sg13g2_buf_1 taken at its light-load 0.13 ns moved template bank 1's lead
+# from 0.488 to 0.319 ns, and the own check read 0.292 ns against at least
+# 0.3 ns.
+set ::eco_lead_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc delay_macros_to_aim {most aim prefix} {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set lead [macro_lead $inst]
+    if {$lead eq "" || $lead <= $most} continue
+    set driver [[[$inst findITerm A_CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    delay_in_front [$driver getInst] A [lindex $::eco_lead_cells 0] $prefix
+    set cell_name ${prefix}_$::delay_index
+    set best ""
+    set best_lead ""
+    foreach cell $::eco_lead_cells {
+      replace_cell [get_cells $cell_name] $cell
+      set trial [macro_lead $inst]
+      utl::info FLW 951 [format "Trial %s in front of the clock buffer of %s: lead %.3f ns" \
+        $cell [$inst getName] [expr {$trial * 1e9}]]
+      if {$best eq "" || abs($trial - $aim) < abs($best_lead - $aim)} {
+        set best $cell
+        set best_lead $trial
+      }
+    }
+    replace_cell [get_cells $cell_name] $best
+    utl::info FLW 952 [format "Delay cell %s in front of the clock buffer of %s: lead %.3f to %.3f ns" \
+      $best [$inst getName] [expr {$lead * 1e9}] [expr {$best_lead * 1e9}]]
+    incr changed
+  }
+  return $changed
+}
 proc balance_clock {round} {
   clock_figures round_${round}_clock_before
-  eco_figure round_${round}_macro_clock_cells [delay_leading_macros [expr {$::env(ECO_LEAD_MOST) * 1e-9}] eco_clock_macro]
+  eco_figure round_${round}_macro_clock_cells [delay_macros_to_aim [expr {$::env(ECO_LEAD_MOST) * 1e-9}] \
+    [expr {$::env(ECO_LEAD_AIM) * 1e-9}] eco_clock_macro]
   lassign [delay_early_registers [expr {$::env(ECO_SKEW_WINDOW) * 1e-9}] eco_clock_register] cells late
   eco_figure round_${round}_register_clock_cells $cells
   eco_figure round_${round}_registers_after_window $late
