@@ -544,12 +544,13 @@ proc delay_macros_to_aim {most aim prefix} {
     if {$lead eq "" || $lead <= $most} continue
     set driver [[[$inst findITerm A_CLK] getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
-    delay_in_front [$driver getInst] A [lindex $::eco_lead_cells 0] $prefix
-    set cell_name ${prefix}_$::delay_index
+    # insert_buffer returns the new instance; with one load pin it appends a
+    # number to the name that it is given.
+    set new_inst [delay_in_front [$driver getInst] A [lindex $::eco_lead_cells 0] $prefix]
     set best ""
     set best_lead ""
     foreach cell $::eco_lead_cells {
-      replace_cell [get_cells $cell_name] $cell
+      replace_cell $new_inst $cell
       set trial [macro_lead $inst]
       utl::info FLW 951 [format "Trial %s in front of the clock buffer of %s: lead %.3f ns" \
         $cell [$inst getName] [expr {$trial * 1e9}]]
@@ -558,9 +559,9 @@ proc delay_macros_to_aim {most aim prefix} {
         set best_lead $trial
       }
     }
-    replace_cell [get_cells $cell_name] $best
-    utl::info FLW 952 [format "Delay cell %s in front of the clock buffer of %s: lead %.3f to %.3f ns" \
-      $best [$inst getName] [expr {$lead * 1e9}] [expr {$best_lead * 1e9}]]
+    replace_cell $new_inst $best
+    utl::info FLW 952 [format "Delay cell %s (%s) in front of the clock buffer of %s: lead %.3f to %.3f ns" \
+      [get_full_name $new_inst] $best [$inst getName] [expr {$lead * 1e9}] [expr {$best_lead * 1e9}]]
     incr changed
   }
   return $changed
