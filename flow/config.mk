@@ -191,8 +191,8 @@ export ECO_ROUNDS ?= 1
 # clock_skew's midway arrivals: 0.45, 0.42 and 0.38 here are 0.429, 0.40 and
 # 0.362 ns there, against the specification's lead of 0.3 to 0.5 ns and skew
 # of at most 0.40 ns. The margins are for the wires that the stage's own
-# route changes, which moved leads by up to 0.044 ns in the tenth and
-# eleventh clean runs: in the tenth, with 0.5 here, capture bank 0 read
+# route changes, which moved leads by up to 0.044 ns in the tenth clean
+# run and the eleventh run: in the tenth, with 0.5 here, capture bank 0 read
 # 0.487 ns before the stage, took no cell, and read 0.506 ns in the own
 # check after the stage's routes.
 export ECO_LEAD_MOST ?= 0.45

@@ -530,7 +530,7 @@ proc delay_early_registers {window prefix} {
 # A macro that leads by more than the given most takes a cell in front of its
 # clock buffer. Each cell of ::eco_lead_cells stands there in turn, the lead
 # is read again, and the cell that brings it nearest the aim stays. A fixed
-# delay per cell does not serve here: in the eleventh clean run a
+# delay per cell does not serve here: in the eleventh run a
 # sg13g2_buf_1 taken at its light-load 0.13 ns moved template bank 1's lead
 # from 0.488 to 0.319 ns, and the own check read 0.292 ns against at least
 # 0.3 ns.

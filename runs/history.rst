@@ -256,3 +256,10 @@ ended at setup +0.284 ns, and sign-off passed every item (``SIGNOFF PASS``,
 its read registers by 0.506 ns against at most 0.5 ns, having grown past the
 limit in the ECO's own routes after the ECO had judged it under the limit.
 Commit 128a29a lowers the ECO's lead limit to 0.45 ns for that margin.
+
+The eleventh run (runs/eleventh_run.rst) made the ECO again with that limit
+and passed sign-off once more, and ``clock_skew`` then failed at the band's
+other end: one cell's delay, taken at a fixed 0.13 ns, moved template bank
+1's lead by 0.17 ns, to 0.292 ns against at least 0.3 ns. Since commit
+dea1e4d the ECO tries several cells in place and keeps the one that brings
+the lead nearest 0.42 ns.

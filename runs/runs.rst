@@ -562,6 +562,16 @@ violation count.
      - 0 after the last pass; 0 after each of three ECO routes
      - 1.178 mm2
      - tenth_clean_run.rst
+   * - eleventh ``make signoff``, from the timing ECO on the tenth run's routes
+     - 128a29a
+     - verdict: SIGNOFF PASS (29 passed); own check clock_skew failed (template bank 1 macro lead 0.292 ns, at least 0.3), every other own check passed
+     - +0.233 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 after the last pass; 0 after each of four ECO routes
+     - 1.178 mm2
+     - eleventh_run.rst
    * - bench at two and three lanes, local Verilator builds
      - aaafa3a
      - bench only: 11 of 11 runs pass at two and at three lanes; the resets run passes seeds 2 to 25 at one and three lanes

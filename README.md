@@ -101,17 +101,20 @@ Closed:
 
 Open (signoff/pending is empty):
 
-- Release 1.2 is not made. Its latest layout, the tenth clean run (`make
-  signoff` from a fresh clone of commit 168e67a, runs/tenth_clean_run.rst),
-  passed sign-off: `SIGNOFF PASS artifact_subtractor: 29 passed; not
-  applicable: frozen, rebuilt, levels, faults, record`, setup +0.284 ns at
-  slow in func and bist, hold +0.054 ns worst, IR drop 0.657%. It failed one
-  own check, `clock_skew`: capture bank 0's macro led its read registers by
-  0.506 ns against at most 0.5 ns (register skew 0.337 ns passed). The timing
-  ECO had judged that lead under its limit before its own routes moved it.
-  Commit 128a29a lowers the ECO's lead limit from 0.5 to 0.45 ns; no sign-off
-  has that change yet. Every other own check passed, `utilization` at 54.25%
-  within its 49 to 55% band.
+- Release 1.2 is not made. Its two latest layouts passed sign-off and
+  failed one own check each, `clock_skew`, on a macro's clock lead (0.3 to
+  0.5 ns): the tenth clean run (`make signoff` from a fresh clone of commit
+  168e67a, runs/tenth_clean_run.rst) at 0.506 ns on capture bank 0, and the
+  eleventh run (the same routes with the timing ECO of commit 128a29a,
+  runs/eleventh_run.rst) at 0.292 ns on template bank 1. The eleventh ended
+  in `SIGNOFF PASS artifact_subtractor: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record`, setup +0.233 ns at slow in func and
+  bist, hold +0.055 ns worst, IR drop 0.657%, register skew 0.344 ns, and
+  every other own check passed, `utilization` at 54.25% within its 49 to
+  55% band. Since commit dea1e4d the ECO tries several cells in front of a
+  leading macro's clock buffer and keeps the one that brings the lead
+  nearest 0.42 ns (0.40 ns in the own check); no sign-off has that change
+  yet.
 - Functional ECO 1 in metal on release 1.1's database is no longer the way
   to release 1.2, since the two repairs are not metal changes. Its first
   `make signoff` at commit ece2b85 ended in `SIGNOFF FAIL
