@@ -672,8 +672,12 @@ proc place_changes {round} {
 # Diodes go in on the detailed routes, while the rows are still empty. Nets
 # whose pins changed or moved lose their wires and are routed again. Nets
 # rerouted here can break an antenna rule again, so each route that leaves one
-# gets diodes and another route, three times at most: in a trial on the third
+# gets diodes and another route, four times at most: in a trial on the third
 # clean run's routes, three routes left 20, 3 and then 1 net over its ratio.
+# From the second repair on, diodes are sized for 20% under the limit: in the
+# twelfth clean run four routes left 29, 9, 1 and 1 net, the last the input
+# of a channel mouth buffer at 329 against 200 on Metal2, after a repair
+# that put in one diode.
 proc route_violations {report} {
   if {![file exists $report]} { return 0 }
   set file [open $report]
@@ -738,8 +742,8 @@ proc route_changes {round drc_report} {
     set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas_after.log]
     eco_figure round_${round}_route_${pass}_violations [route_violations $drc_report]
     eco_figure round_${round}_route_${pass}_antenna_nets $antenna_nets
-    if {!$antenna_nets || $pass == 3} break
-    repair_antennas -iterations 1 -allow_congestion
+    if {!$antenna_nets || $pass == 4} break
+    repair_antennas -iterations 1 -allow_congestion -ratio_margin [expr {$pass ? 20 : 0}]
     check_placement -verbose
   }
   eco_figure round_${round}_route_violations [route_violations $drc_report]
