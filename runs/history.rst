@@ -263,3 +263,10 @@ other end: one cell's delay, taken at a fixed 0.13 ns, moved template bank
 1's lead by 0.17 ns, to 0.292 ns against at least 0.3 ns. Since commit
 dea1e4d the ECO tries several cells in place and keeps the one that brings
 the lead nearest 0.42 ns.
+
+The twelfth clean run (runs/twelfth_clean_run.rst), from commit dea1e4d,
+brought every macro lead inside its band (0.321 to 0.431 ns) and passed
+every own check that runs beside sign-off, and sign-off's ``antenna`` failed
+on one net that the ECO's fourth and last route left over its ratio. Commit
+e41fdb7 gives the ECO a fifth route and larger diodes after its first
+repair.

@@ -572,6 +572,16 @@ violation count.
      - 0 after the last pass; 0 after each of four ECO routes
      - 1.178 mm2
      - eleventh_run.rst
+   * - twelfth clean ``make signoff`` from a fresh clone, leads by trial
+     - dea1e4d
+     - own checks passed, clock_skew among them (leads 0.321 to 0.431 ns); sign-off failed antenna (one net the ECO left), the rest not ended when recorded
+     - +0.378 (ECO)
+     - 0 (ECO)
+     - +0.075 (ECO)
+     - 0
+     - 0 after the last pass; 0 after each of four ECO routes, one antenna net left
+     - not read
+     - twelfth_clean_run.rst
    * - bench at two and three lanes, local Verilator builds
      - aaafa3a
      - bench only: 11 of 11 runs pass at two and at three lanes; the resets run passes seeds 2 to 25 at one and three lanes

@@ -101,20 +101,20 @@ Closed:
 
 Open (signoff/pending is empty):
 
-- Release 1.2 is not made. Its two latest layouts passed sign-off and
-  failed one own check each, `clock_skew`, on a macro's clock lead (0.3 to
-  0.5 ns): the tenth clean run (`make signoff` from a fresh clone of commit
-  168e67a, runs/tenth_clean_run.rst) at 0.506 ns on capture bank 0, and the
-  eleventh run (the same routes with the timing ECO of commit 128a29a,
-  runs/eleventh_run.rst) at 0.292 ns on template bank 1. The eleventh ended
-  in `SIGNOFF PASS artifact_subtractor: 29 passed; not applicable: frozen,
-  rebuilt, levels, faults, record`, setup +0.233 ns at slow in func and
-  bist, hold +0.055 ns worst, IR drop 0.657%, register skew 0.344 ns, and
-  every other own check passed, `utilization` at 54.25% within its 49 to
-  55% band. Since commit dea1e4d the ECO tries several cells in front of a
-  leading macro's clock buffer and keeps the one that brings the lead
-  nearest 0.42 ns (0.40 ns in the own check); no sign-off has that change
-  yet.
+- Release 1.2 is not made, and no layout of its RTL has yet passed
+  sign-off and every own check together. The tenth clean run (commit
+  168e67a, runs/tenth_clean_run.rst) and the eleventh run (commit 128a29a,
+  runs/eleventh_run.rst) passed sign-off (`SIGNOFF PASS artifact_subtractor:
+  29 passed`; setup +0.284 and +0.233 ns at slow, hold +0.054 and +0.055 ns,
+  IR drop 0.657%) and failed the own check `clock_skew` on one macro lead
+  each, 0.506 ns and 0.292 ns against 0.3 to 0.5 ns. The twelfth clean run
+  (commit dea1e4d, runs/twelfth_clean_run.rst), whose timing ECO chooses
+  each macro's delay cell by trial, passed every own check that runs beside
+  sign-off, `clock_skew` with leads of 0.321 to 0.431 ns and register skew
+  0.343 ns, and sign-off's `antenna` failed on one net that the ECO's last
+  route left at a ratio of 329 against 200; its other items had not ended
+  when it was recorded. Commit e41fdb7 gives the ECO a fifth route and
+  larger diodes after its first repair; no run has finished with it.
 - Functional ECO 1 in metal on release 1.1's database is no longer the way
   to release 1.2, since the two repairs are not metal changes. Its first
   `make signoff` at commit ece2b85 ended in `SIGNOFF FAIL
