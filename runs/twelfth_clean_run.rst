@@ -78,7 +78,11 @@ failed ``antenna``::
             fail nets: 1 nets break an antenna rule: _031219_ on Metal2 at mouth_buffer_12135083/A (ratio 328.76, at most 200.00)
 
 That is the net that the ECO's last route left, so the verdict will be
-``SIGNOFF FAIL``. The other items had not ended.
+``SIGNOFF FAIL``. By 19:04 these items had passed as well: macros 7, power
+5, parasitics 3, electrical 28, slack 60 (setup and hold met in every mode
+and corner), corners 15, clocks 27, constrained 26, exceptions 3, sdc 31,
+gatesim 22, ir 2 and rtl 6. Routing, drc, mutants and goals had not ended,
+and this record does not give the slack figures.
 
 What follows
 ------------
