@@ -167,6 +167,10 @@ export ECO_SETUP_MARGIN ?= 0.4
 # each: a buffer's net went from 88% of its load limit on the routed
 # database's global route estimate to 104% after the ECO (fourth clean run), so its driver is upsized above 80% (eco.tcl).
 export ECO_DIODE_LOAD_SHARE ?= 0.8
+# A gate pin that is still over an antenna ratio after the third route takes
+# a larger cell with this many times the gate area that the ratio needs
+# (eco.tcl): the limit is read to within 20%.
+export ECO_ANTENNA_GATE_SPARE ?= 1.2
 # Drivers above this share of their load limit on the extracted wires at slow
 # take the next drive strength before any repair (eco.tcl). In the fifth clean
 # run a net whose route the ECO kept went from 83% to 100.4% of its limit when

@@ -677,13 +677,122 @@ proc place_changes {round} {
 # From the second repair on, diodes are sized for 20% under the limit: in the
 # twelfth clean run four routes left 29, 9, 1 and 1 net, the last the input
 # of a channel mouth buffer at 329 against 200 on Metal2, after a repair
-# that put in one diode.
+# that put in one diode. With the margin, a trial on the same routes left
+# 29, 9, 1, 1 and 1: the net runs 530 um up a macro channel on Metal2 to
+# the buffer's input, and the router joined each new diode to it only
+# through Metal3, so the Metal2 island under the gate never held a diode.
+# From the third route on, a gate pin over a ratio therefore first takes a
+# larger cell of its function whose input has at least
+# ECO_ANTENNA_GATE_SPARE times the gate area that the ratio needs (the
+# kit's buf_8 has 2.3 times the gate area of buf_4); only where no such
+# cell exists do diodes go in again.
 proc route_violations {report} {
   if {![file exists $report]} { return 0 }
   set file [open $report]
   set count [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
   return $count
+}
+# Gate areas of the cells' pins, read from the kit's cell LEF.
+proc gate_areas {} {
+  if {[info exists ::gate_area]} return
+  set ::gate_area [dict create]
+  set file [open $::env(SC_LEF)]
+  set cell ""
+  set pin ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area] &&
+              ![dict exists $::gate_area $cell/$pin]} {
+      dict set ::gate_area $cell/$pin $area
+    }
+  }
+  close $file
+  if {![dict size $::gate_area]} { utl::error FLW 956 "No ANTENNAGATEAREA read from $::env(SC_LEF)" }
+}
+# Gate pins over a ratio in a check_antennas report, each with the largest
+# factor by which one of its ratios exceeds the limit.
+proc antenna_gate_pins {report} {
+  set pins [dict create]
+  set file [open $report]
+  set pin ""
+  set ratio ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Net:} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {ratio:\s+([0-9.]+)\s*$} $line -> ratio]} {
+    } elseif {[regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> limit]} {
+      if {$pin eq "" || $ratio eq "" || $limit <= 0} {
+        utl::error FLW 957 "Unparsed violation in $report: $line"
+      }
+      set factor [expr {$ratio / $limit}]
+      if {![dict exists $pins $pin] || [dict get $pins $pin] < $factor} { dict set pins $pin $factor }
+    }
+  }
+  close $file
+  return $pins
+}
+# Swaps each violating gate's cell for the smallest larger one of its
+# function with enough gate area, legalizes it with every other cell locked,
+# and takes the wires off the nets of each cell that changed or moved, to be
+# routed again on an incremental global route. Returns the cells swapped.
+proc upsize_antenna_gates {report} {
+  gate_areas
+  set block [ord::get_db_block]
+  set chosen {}
+  dict for {pin factor} [antenna_gate_pins $report] {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} { utl::error FLW 958 "Unparsed pin $pin in $report" }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { utl::error FLW 959 "No instance $inst_name from $report" }
+    if {[$inst isDoNotTouch]} continue
+    set cell [[$inst getMaster] getName]
+    if {![dict exists $::gate_area $cell/$term]} continue
+    set need [expr {[dict get $::gate_area $cell/$term] * $factor * $::env(ECO_ANTENNA_GATE_SPARE)}]
+    set next [next_size $cell]
+    while {$next ne "" && !([dict exists $::gate_area $next/$term] && [dict get $::gate_area $next/$term] >= $need)} {
+      set next [next_size $next]
+    }
+    if {$next eq ""} continue
+    lappend chosen [list $inst $next]
+    utl::info FLW 953 "Antenna: $pin ($cell) at [format %.2f $factor] times its ratio limit takes $next"
+  }
+  if {![llength $chosen]} { return 0 }
+  set places [dict create]
+  foreach inst [$block getInsts] { dict set places $inst [list {*}[$inst getLocation] [$inst getOrient]] }
+  global_route -start_incremental -allow_congestion
+  set swapped {}
+  foreach pair $chosen {
+    lassign $pair inst next
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    lappend swapped $inst
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $swapped} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $swapped && [dict get $places $inst] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  release_bus
+  return [llength $swapped]
 }
 proc unrouted_nets {} {
   set count 0
@@ -743,6 +852,11 @@ proc route_changes {round drc_report} {
     eco_figure round_${round}_route_${pass}_violations [route_violations $drc_report]
     eco_figure round_${round}_route_${pass}_antenna_nets $antenna_nets
     if {!$antenna_nets || $pass == 4} break
+    if {$pass >= 2} {
+      set upsized [upsize_antenna_gates $::env(REPORTS_DIR)/5_3_eco_antennas_after.log]
+      eco_figure round_${round}_route_${pass}_antenna_gates_upsized $upsized
+      if {$upsized} continue
+    }
     repair_antennas -iterations 1 -allow_congestion -ratio_margin [expr {$pass ? 20 : 0}]
     check_placement -verbose
   }
