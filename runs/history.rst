@@ -270,3 +270,13 @@ every own check that runs beside sign-off, and sign-off's ``antenna`` failed
 on one net that the ECO's fourth and last route left over its ratio. Commit
 e41fdb7 gives the ECO a fifth route and larger diodes after its first
 repair.
+
+A trial of that ECO on the twelfth run's routes left the same net after its
+fifth route: its Metal2 island under a channel mouth buffer's input never
+held a diode. Since commit 1b68902 such a gate takes a larger cell of its
+function from the third route on. The thirteenth clean run
+(runs/thirteenth_clean_run.rst), from that commit, swapped the net's two
+mouth buffers for sg13g2_buf_8 in two routes, left no antenna net, and
+passed sign-off (``SIGNOFF PASS``, 29 passed; setup +0.378 ns, hold
++0.045 ns) and every own check, ``clock_skew`` among them. It is the first
+layout of release 1.2's RTL to do both.

@@ -582,6 +582,16 @@ violation count.
      - 0 after the last pass; 0 after each of four ECO routes, one antenna net left
      - not read
      - twelfth_clean_run.rst
+   * - thirteenth clean ``make signoff`` from a fresh clone, antenna gates upsized
+     - 1b68902
+     - verdict: SIGNOFF PASS (29 passed); every own check passed (clock_skew: leads 0.321 to 0.431 ns, register skew 0.343 ns)
+     - +0.378 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0
+     - 0 after the last pass; 0 after each of five ECO routes, no antenna net left
+     - 1.178 mm2
+     - thirteenth_clean_run.rst
    * - bench at two and three lanes, local Verilator builds
      - aaafa3a
      - bench only: 11 of 11 runs pass at two and at three lanes; the resets run passes seeds 2 to 25 at one and three lanes

@@ -14,52 +14,63 @@ It is one flat level in IHP SG13G2 at 118 MHz, with 14 SRAM macros of 512 x 64
 bits, one lane (`LANES` = 1), APB on its own clock, memory BIST over JTAG and
 eight scan chains.
 
-![Routed layout](runs/routed.png)
+![Routed layout](runs/thirteenth_run_routed.png)
 
-The picture is the final layout of release 1.1. The two macro columns stand
-flush with the west and east edges, each bank's own logic sits in front of its
-pins in the channels, the lane and control logic fill the centre, and the
-waveform bus runs on its own Metal5 tracks across the middle pair of macros.
-The placed design is in runs/placed.png.
+The picture is the final layout of the thirteenth clean run (commit 1b68902,
+release 1.2's RTL). The two macro columns stand flush with the west and east
+edges, each bank's own logic sits in front of its pins in the channels, the
+lane and control logic fill the centre, and the waveform bus runs on its own
+Metal5 tracks across the middle pair of macros. The placed design is in
+runs/placed.png, and release 1.1's final layout in runs/routed.png.
+
+**The layout of commit 1b68902 passes sign-off and every own check.** The
+thirteenth clean `make signoff`, from a fresh clone with nothing set on the
+command line, ended in `SIGNOFF PASS artifact_subtractor: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`, and every own check
+passed on the same layout (runs/thirteenth_clean_run.rst). Its RTL is release
+1.2's: functional ECO 1 and the two repairs listed under Status. Release 1.2
+itself, a `make release` compared with that run's runs/signoff.csv, is not
+made yet.
 
 **Release 1.1 is commit 9421249.** `make release` ran from a fresh clone with
 nothing set on the command line and ended in `SIGNOFF PASS artifact_subtractor:
 30 passed; not applicable: frozen, rebuilt, levels, faults`. Every own check
-passed on the same layout, and nothing was pending at that release (runs/release_1.1.rst). The
-RTL frozen for release 1.1 (runs/rtl_freeze.rst) is changed for release 1.2,
-as listed under Status.
+passed on the same layout, and nothing was pending at that release
+(runs/release_1.1.rst).
 
 ## Targets and results
 
-Each figure names the run and commit that made it. "Release 1.1" is
-`make release` of commit 9421249 (runs/release_1.1.rst).
+Each figure names the run and commit that made it. "Thirteenth run" is the
+thirteenth clean `make signoff` of commit 1b68902 (runs/thirteenth_clean_run.rst),
+the layout of release 1.2's RTL; "release 1.1" is `make release` of commit
+9421249 (runs/release_1.1.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, placed, slow corner, func | WNS >= -0.42 ns (5% of 8.47 ns) | -0.355 ns, TNS -0.400 ns, hold +0.106 ns, after setup repair at placement (release 1.1's RTL: +0.058 ns at commit cb70b01) | `make ci` on a clean clone of commit 8e807fc |
-| setup and hold after routing, sign-off | setup WNS >= 0 at slow; hold >= 0 in every mode and corner | setup +0.166 ns in func and bist; hold met in func, shift and bist at every corner, worst +0.054 ns at fast; recovery and removal met; 60 of 60 slack items | sign-off `slack`, release 1.1 |
+| setup and hold after routing, sign-off | setup WNS >= 0 at slow; hold >= 0 in every mode and corner | setup +0.378 ns in func and bist; hold met in func, shift and bist at every corner, worst +0.045 ns at fast in shift (+0.066 ns in func); recovery and removal met; 60 of 60 slack items | sign-off `slack`, thirteenth run |
 | lane count | 1 to 3, nearest 32,000 cells as placed | 1 lane | trial synthesis of commit 76b559f (runs/trial_synthesis.rst) |
-| cells | about 32,000 at the lane count built | 70,892 placed in the final layout, fill and decap left out (missed, open) | sign-off's `placed_cells`, release 1.1 |
-| lane cycles per window N x L / 64, window interval W | each at most 160 | 129.1 (N = 8,265, L = 1); W = 129 | bench `test=workload`, release 1.1; W from the seventh clean `make signoff` of commit 9421249 (runs/signoff.csv) |
-| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 43 s (over the 40 s that sign-off aims at, a note only) | `make ci` on a clean clone of commit cb70b01 |
-| utilization and aspect | 52% of the core, about 1.8 to 1 | 51.7% at placement, where the outline is sized for 52.0%; 54.36% in the final layout; 1.799 (core 3,297.6 x 1,833.3 um). Release 1.2's RTL with shared tie cells: 51.97% placed, 54.23% final | floorplan check in `make ci` at commit c7a69e4 (runs/rtl_freeze.rst); own check `utilization`, release 1.1; ninth clean run, commit 8e807fc |
-| global and detailed route | no overflow, no violation | overflow 0 on every layer, with the waveform bus on its own track plan outside global routing (runs/track_plan.rst); 0 violations after 13 passes, and after each of the ECO's three routes | release 1.1 |
-| crossings and gate-level bench | every crossing listed with its scheme; every run passes on the synthesized and final netlists | pass, 13 and 22 items | sign-off `crossings` and `gatesim`, release 1.1 |
-| netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass, 7 items and size | sign-off `structure` and `size`, release 1.1 |
-| constraints | sdc, constrained and exceptions in three modes | pass, 31, 26 and 3 items | sign-off `sdc`, `constrained` and `exceptions`, release 1.1 |
-| waveform stages | exactly two registers port to port | 2 on all 129 bits of the final netlist | own check `waveform_stages`, release 1.1 |
-| reset, no unknown control output | none unknown after reset | pass | own check `reset_x`, release 1.1 |
-| spare groups and decap | every cell within 150 um of a group; decap in at least half of the free row area | 141.6 um, 122 groups; 87.5%, placed after the last route | own checks `spare_distance` and `decap_share`, release 1.1 |
-| static IR drop | 1.6% per rail at the peak workload, and with BIST activity | 0.698% (8.38 mV) at 105.15 mW over the workload's peak window; 1.17% on VDD at 77.9 mW with BIST activity | sign-off `ir` and `power`, own check `ir_drop_bist`, release 1.1 |
-| DRC with density, after fill | no marker | none: every item passes, densities included | sign-off `drc`, release 1.1 |
-| routed wires, LVS, antennas | no router marker or short, LVS clean, no antenna | pass: 6 of 6 and 10 of 10 items, no net over its ratio | sign-off `routing`, `lvs` and `antenna`, release 1.1 |
-| slew, load, fanout | within Liberty's limits | none: 28 of 28 items pass at every corner; every scan port has its buffer | sign-off `electrical`, release 1.1 |
-| clocks | registers on port paths within 3% of the period (1.2 ns for tck) of the mean, tree built, clock slew | pass, 27 of 27 items | sign-off `clocks`, release 1.1 |
-| TopMetal2 spacing (TM2.bR), clock-pin slew | no pair closer than 5 um over 50 um; slew within a clock-path transition where the SDC sets one | 0 pairs; no transition is set, so nothing to judge | own checks `topmetal2_spacing` and `clock_slew`, release 1.1 |
-| pin order | every signal pin on the edge, layer, order and pitch of the pin order file | 0 departures over 428 pins | own check `pin_order`, release 1.1 |
-| scan chains | eight, balanced within 5%, every chain shifts | 972 to 979 flops, 7,825 of 8,013 scan flops (the rest are TAP and spare flops), no chain starts or ends behind a clock gate; shift passes, spread 0.72%, netlist SHA-256 in the report | floorplan check in `make ci` at commit e7b2e1e; own check `scan_shift`, release 1.1 |
-| memory BIST and memory faults | all 14 macros pass BIST on the final netlist; a stuck macro bit fails only its bank in BIST_STATUS; a corrupted template word raises the parity flag with the specified outcome | BIST passes (status 0x4000, netlist SHA-256 in the report); faults pass on the RTL and on the final netlist | own checks `bist_netlist`, `memory_fault_rtl` and `memory_fault`, release 1.1 (runs/own_check_failures.rst) |
-| register clock skew and macro lead | at most 0.40 ns at slow; lead 0.3 to 0.5 ns | 0.346 ns, every lead 0.343 to 0.457 ns, on the final SPEF | own check `clock_skew`, release 1.1 |
+| cells | about 32,000 at the lane count built | 67,598 placed in the final layout, fill and decap left out (missed, open) | sign-off's `placed_cells`, thirteenth run |
+| lane cycles per window N x L / 64, window interval W | each at most 160 | 129.1 (N = 8,265, L = 1); W = 129 | bench `test=workload` in sign-off, thirteenth run (runs/signoff.csv) |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 48 s (over the 40 s that sign-off aims at, a note only) | sign-off `bench`, `coverage` and `mutants`, thirteenth run |
+| utilization and aspect | 52% of the core, about 1.8 to 1 | 51.97% at placement, where the outline is sized for 52.0%; 54.25% in the final layout; 1.799 (core 3,297.6 x 1,833.3 um) | ninth clean run, commit 8e807fc (placement, the same databases up to the detailed route); own check `utilization`, thirteenth run |
+| global and detailed route | no overflow, no violation | overflow 0 on every layer, with the waveform bus on its own track plan outside global routing (runs/track_plan.rst); 0 violations at the detailed route and after each of the ECO's five routes | thirteenth run |
+| crossings and gate-level bench | every crossing listed with its scheme; every run passes on the synthesized and final netlists | pass, 13 and 22 items | sign-off `crossings` and `gatesim`, thirteenth run |
+| netlist structure and size | no unlisted latch, loop or bad net; at most 1.5 x 64,000 cells | pass, 7 items and size | sign-off `structure` and `size`, thirteenth run |
+| constraints | sdc, constrained and exceptions in three modes | pass, 31, 26 and 3 items | sign-off `sdc`, `constrained` and `exceptions`, thirteenth run |
+| waveform stages | exactly two registers port to port | 2 on all 129 bits of the final netlist | own check `waveform_stages`, thirteenth run |
+| reset, no unknown control output | none unknown after reset | pass | own check `reset_x`, thirteenth run |
+| spare groups and decap | every cell within 150 um of a group; decap in at least half of the free row area | 136.0 um, 122 groups; 87.6%, placed after the last route | own checks `spare_distance` and `decap_share`, thirteenth run |
+| static IR drop | 1.6% per rail at the peak workload, and with BIST activity | 0.657% (7.89 mV) on VDD at 106.35 mW over the workload's peak window; 1.13% on VDD with BIST activity | sign-off `ir` and `power`, own check `ir_drop_bist`, thirteenth run |
+| DRC with density, after fill | no marker | none: every item passes, densities included | sign-off `drc`, thirteenth run |
+| routed wires, LVS, antennas | no router marker or short, LVS clean, no antenna | pass: 6 of 6 and 10 of 10 items, no net over its ratio | sign-off `routing`, `lvs` and `antenna`, thirteenth run |
+| slew, load, fanout | within Liberty's limits | none: 28 of 28 items pass at every corner; every scan port has its buffer | sign-off `electrical`, thirteenth run |
+| clocks | registers on port paths within 3% of the period (1.2 ns for tck) of the mean, tree built, clock slew | pass, 27 of 27 items | sign-off `clocks`, thirteenth run |
+| TopMetal2 spacing (TM2.bR), clock-pin slew | no pair closer than 5 um over 50 um; slew within a clock-path transition where the SDC sets one | 0 pairs; no transition is set, so nothing to judge | own checks `topmetal2_spacing` and `clock_slew`, thirteenth run |
+| pin order | every signal pin on the edge, layer, order and pitch of the pin order file | 0 departures | own check `pin_order`, thirteenth run |
+| scan chains | eight, balanced within 5%, every chain shifts | 1,021 to 1,022 flops, every chain shifts with 0 mismatches, spread 0.10% | own check `scan_shift`, thirteenth run |
+| memory BIST and memory faults | all 14 macros pass BIST on the final netlist; a stuck macro bit fails only its bank in BIST_STATUS; a corrupted template word raises the parity flag with the specified outcome | BIST passes (status 0x4000); faults pass on the RTL and on the final netlist | own checks `bist_netlist`, `memory_fault_rtl` and `memory_fault`, thirteenth run (runs/own_check_failures.rst) |
+| register clock skew and macro lead | at most 0.40 ns at slow; lead 0.3 to 0.5 ns | 0.343 ns, every lead 0.321 to 0.431 ns, on the final SPEF | own check `clock_skew`, thirteenth run |
 
 Every own check was seen to fail on a bad input (runs/own_check_failures.rst).
 How the layout reached these figures, run by run, is in runs/history.rst.
@@ -91,6 +102,12 @@ Closed:
   the same sample could be processed younger tag first. The tags and order
   runs each gained a case that fails on the RTL before the repair and passes
   after it, at one and at three lanes (runs/eighth_clean_run.rst).
+- A layout of release 1.2's RTL passes sign-off and every own check: the
+  thirteenth clean run, commit 1b68902 (`SIGNOFF PASS artifact_subtractor:
+  29 passed`; setup +0.378 ns, hold +0.045 ns; own check `clock_skew` 0.343
+  ns with macro leads 0.321 to 0.431 ns; runs/thirteenth_clean_run.rst). The
+  tenth to twelfth runs, which each missed one own check or antenna, are in
+  runs/history.rst.
 - The flow's finish, GDS merge, fill and picture run only when their inputs'
   content changes, so a second `make signoff` redoes none of them.
 - The global route's alternating checksum is explained: a pin-access list
@@ -101,20 +118,14 @@ Closed:
 
 Open (signoff/pending is empty):
 
-- Release 1.2 is not made, and no layout of its RTL has yet passed
-  sign-off and every own check together. The tenth clean run (commit
-  168e67a, runs/tenth_clean_run.rst) and the eleventh run (commit 128a29a,
-  runs/eleventh_run.rst) passed sign-off (`SIGNOFF PASS artifact_subtractor:
-  29 passed`; setup +0.284 and +0.233 ns at slow, hold +0.054 and +0.055 ns,
-  IR drop 0.657%) and failed the own check `clock_skew` on one macro lead
-  each, 0.506 ns and 0.292 ns against 0.3 to 0.5 ns. The twelfth clean run
-  (commit dea1e4d, runs/twelfth_clean_run.rst), whose timing ECO chooses
-  each macro's delay cell by trial, passed every own check that runs beside
-  sign-off, `clock_skew` with leads of 0.321 to 0.431 ns and register skew
-  0.343 ns, and sign-off's `antenna` failed on one net that the ECO's last
-  route left at a ratio of 329 against 200; its other items had not ended
-  when it was recorded. Commit e41fdb7 gives the ECO a fifth route and
-  larger diodes after its first repair; no run has finished with it.
+- Release 1.2 is not made: `make release` from a fresh clone of commit
+  1b68902 or later, compared with the runs/signoff.csv of the thirteenth
+  clean run, has not been run.
+- The timing ECO mends an antenna net whose diodes do not help by swapping
+  one gate a route, and it routes at most five times. In the thirteenth
+  clean run the one such net took two swaps, in the fourth and fifth
+  routes; a net that needed a third would leave the stage with an antenna
+  net over its ratio (runs/thirteenth_clean_run.rst).
 - Functional ECO 1 in metal on release 1.1's database is no longer the way
   to release 1.2, since the two repairs are not metal changes. Its first
   `make signoff` at commit ece2b85 ended in `SIGNOFF FAIL
