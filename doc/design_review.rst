@@ -302,7 +302,9 @@ RTL defects after release 1.1
 -----------------------------
 
 Two defects of release 1.1's RTL were found with directed traffic at one and
-at three lanes. Both are repaired in the RTL of the next layout.
+at three lanes. Both are repaired in the RTL of release 1.2, whose bench
+cases and sign-off passed in ``make release`` of commit dabe926
+(runs/release_1.2.rst).
 
 .. list-table::
    :header-rows: 1

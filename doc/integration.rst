@@ -13,16 +13,17 @@ Build
 -----
 
 One lane is built (``LANES`` = 1 in ``artifact_pkg``), so the IDENTITY register
-reads 0x0A510001, the same value as the TAP's IDCODE. In release 1.1
-(``make release`` of commit 9421249, run record *Release 1.1*) the bench
+reads 0x0A510001, the same value as the TAP's IDCODE. In release 1.2
+(``make release`` of commit dabe926, run record *Release 1.2*) the bench
 reported one lane, and the own check ``bist_netlist`` read IDCODE 0x0A510001
 from the final netlist.
 
 Release 1.2 and the errata of release 1.1
 -----------------------------------------
 
-Release 1.2 is a new layout of RTL that carries functional ECO 1 and two
-repairs (run record *Eighth clean run*). Its cells, placement and routing are
+Release 1.2 (``make release`` of commit dabe926, run record *Release 1.2*)
+is a new layout of RTL that carries functional ECO 1 and two repairs (run
+record *Eighth clean run*). Its cells, placement and routing are
 new. The outline, ports, pin order and macro placement follow the same
 floorplan files as release 1.1. Four things differ at the ports:
 
@@ -50,7 +51,7 @@ Outline and layers
 
 The block is a rectangle with its origin at the lower left corner of the die.
 The outline was fixed at RTL freeze (run record *RTL freeze*), and sign-off's
-placement check of release 1.1 measured the same sizes.
+placement check of release 1.2 measured the same sizes.
 
 ===========  ==========================  ==========
 item         size (um)                   area (mm2)
@@ -122,21 +123,21 @@ activity                        power (mW)  VDD    VSS    check and layout
 ==============================  ==========  =====  =====  ==============================
 whole workload run              85.36       0.58%  0.50%  sign-off ``ir``, clean run
                                                           of commit 37f95c0
-peak of the workload run        105.15      0.70%  0.66%  sign-off ``ir``, release 1.1
-memory BIST                     77.9        1.17%  0.58%  own check ``ir_drop_bist``,
-                                                          release 1.1
+peak of the workload run        106.35      0.66%  0.59%  sign-off ``ir``, release 1.2
+memory BIST                     80.9        1.13%  0.65%  own check ``ir_drop_bist``,
+                                                          release 1.2
 ==============================  ==========  =====  =====  ==============================
 
 The whole run's figure is from the clean ``make signoff`` of commit 37f95c0,
 before sign-off's power window was set to the peak. The peak is the window
 from 233,842 to 284,390 ns of the workload run (run record *Power window at
-the peak workload*), and sign-off's ``ir`` check of release 1.1 measured it on
+the peak workload*), and sign-off's ``ir`` check of release 1.2 measured it on
 the final layout. The BIST figure rests on wires estimated from placement.
 Power is taken at the typical corner.
 
 The drop of the chip's grid up to the taps adds to the block's. Against the
-1.6%, the block leaves 0.90% on VDD and 0.94% on VSS at the measured peak, but
-only 0.43% on VDD while BIST runs. How the chip's 2% is shared between the
+1.6%, the block leaves 0.94% on VDD and 1.01% on VSS at the measured peak, but
+only 0.47% on VDD while BIST runs. How the chip's 2% is shared between the
 chip's grid and the block has to be agreed with chip integration.
 
 Clocks
@@ -151,16 +152,16 @@ shift mode.
 The table gives the latency from each clock port to the mean arrival at the
 registers on that clock's port paths, with the largest distance of one of those
 registers from the mean. The figures are from sign-off's ``clocks`` check of
-release 1.1 (``make release`` of commit 9421249, run record *Release 1.1*), on
+release 1.2 (``make release`` of commit dabe926, run record *Release 1.2*), on
 extracted wires. In bist mode sign-off reports the same figures as in func.
 
 =====  ========  ==============  =========  ============  =========  ===================
 mode   port      port registers  slow (ns)  typical (ns)  fast (ns)  spread at slow (ns)
 =====  ========  ==============  =========  ============  =========  ===================
-func   core_clk  494             3.407      2.165         1.468      0.151
-func   pclk      82              0.727      0.454         0.299      0.005
-func   tck       21              3.993      2.507         1.694      0.172
-shift  tck       597             3.853      2.442         1.657      0.312
+func   core_clk  494             3.263      2.071         1.403      0.140
+func   pclk      82              0.718      0.449         0.296      0.005
+func   tck       21              3.457      2.169         1.466      0.126
+shift  tck       597             3.684      2.339         1.593      0.239
 =====  ========  ==============  =========  ============  =========  ===================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
@@ -171,15 +172,15 @@ therefore treat each clock port as a sink with the latency of the table as its
 insertion delay, so that the block's port registers and the chip's registers on
 the same paths are clocked together at both corners:
 
-* ``core_clk`` reaches the block 3.407 ns (slow) and 1.468 ns (fast) ahead of
+* ``core_clk`` reaches the block 3.263 ns (slow) and 1.403 ns (fast) ahead of
   the chip's registers that drive or capture the sample, tag, residual,
   inhibit and waveform ports.
-* ``pclk`` reaches the block 0.727 ns and 0.299 ns ahead of the chip's APB
+* ``pclk`` reaches the block 0.718 ns and 0.296 ns ahead of the chip's APB
   registers.
 * ``tck`` reaches the block ahead of the chip's JTAG and scan registers by
-  3.993 ns and 1.694 ns in func mode, or 3.853 ns and 1.657 ns in shift mode.
-  The 0.14 ns between the two modes is small against the 16 ns budgets of the
-  test ports.
+  3.457 ns and 1.466 ns in func mode, or 3.684 ns and 1.593 ns in shift mode.
+  The 0.13 to 0.23 ns between the two modes is small against the 16 ns
+  budgets of the test ports.
 
 Any error in this balance comes off the port budgets. The clocks need no
 balance against each other. The Liberty views also carry the block's tree
@@ -225,12 +226,12 @@ port in full, and with the tree balanced as above the port budgets are what
 remains outside the block. The views were written without the constraints'
 driving cells, so the chip's own drivers count at its level.
 
-In release 1.1 sign-off's ``slack`` check met every port budget in every
-mode at every corner. The least output setup slack was +1.018 ns
-(``residual_data[22]``, slow, func and bist) and the least output hold slack
-+0.110 ns (``apb_prdata[6]``, fast, shift). Input paths are among the setup
-and hold items, whose worst paths are internal (+0.166 ns setup at slow,
-+0.054 ns hold at fast), so every input path has at least that slack. The
+In release 1.2 sign-off's ``slack`` check met every port budget in every
+mode at every corner. The least output setup slack was +1.381 ns
+(``residual_data[17]``, slow, func and bist) and the least output hold slack
++0.162 ns (``irq``, fast, shift). Input paths are among the setup
+and hold items, whose worst paths are internal (+0.378 ns setup at slow,
++0.045 ns hold at fast), so every input path has at least that slack. The
 views still give what the chip has where its drivers and loads differ from
 the constraints'.
 
@@ -274,16 +275,16 @@ Test
 Scan
 ~~~~
 
-The own check ``scan_shift`` of release 1.1 found eight
-chains on the final netlist. Chains 0 to 6 hold 979 flops each, and chain 7
-holds 972 flops and the one lockup latch. They take 7,825 of the 8,013 scan
+The own check ``scan_shift`` of release 1.2 found eight
+chains on the final netlist. Chains 0 to 6 hold 1,022 flops each, and chain 7
+holds 1,021 flops and the one lockup latch. They take 8,175 of the 8,363 scan
 flops. The rest are the TAP's and the spare groups' flops. The check shifted a
 pattern through every chain without a mismatch.
 
 * ``scan_mode`` is held high for the whole test, and the three resets high,
   because in scan mode they reach the registers directly.
 * ``scan_en`` high shifts ``scan_in[n]`` through chain n to ``scan_out[n]`` on
-  ``tck`` at up to 25 MHz, and 979 cycles load every chain. ``scan_en`` low
+  ``tck`` at up to 25 MHz, and 1,022 cycles load every chain. ``scan_en`` low
   captures.
 * In functional use ``scan_mode`` and ``scan_en`` are tied low.
 * The hand-off holds no scan description file. The chains are traced from the
@@ -313,7 +314,7 @@ positions apart, losing a sample at each later tag until a core reset. It sets
 no fail flag. With ``inhibit_enable`` set, ``stim_inhibit`` is high from
 one core cycle after the start until one core cycle after the templates are
 cleared, so no stimulation falls in a time when nothing is subtracted. The own check
-``bist_netlist`` ran it on the final netlist of release 1.1
+``bist_netlist`` ran it on the final netlist of release 1.2
 with no traffic and read 0x4000 306.8 us after the start, polling every 250
 core cycles.
 
@@ -322,12 +323,12 @@ Antennas at the ports
 
 The abstract carries no antenna data, so a chip router sees neither gate nor
 diffusion behind the block's pins. Every output is driven by a cell output,
-whose drain diffusion (at least 0.6324 um2) protects the chip's wire. Not
+whose drain diffusion (at least 0.7086 um2) protects the chip's wire. Not
 every input ends at a port buffer beside its pin. Hold buffers take some
 inputs straight from the pin, and most clock, reset and test inputs reach
 gates far inside the block. The table below was written by
-``scripts/port_antenna.py`` from the routed layout of the timing ECO's first
-trial (the layout of the pin table), with the gate areas of the kit's cell LEF.
+``scripts/port_antenna.py`` from the final layout of release 1.2 (the layout
+of the pin table), with the gate areas of the kit's cell LEF.
 It gives, per interface, the smallest gate area on one input net, the most
 metal that the block's own wiring of one input net has on a single layer, and
 the number of input nets with a diode.
@@ -335,22 +336,21 @@ the number of input nets with a diode.
 =====================  =====  ===================  ================================  ============
 inputs                 ports  smallest gate (um2)  largest metal on one layer (um2)  with a diode
 =====================  =====  ===================  ================================  ============
-sample and tag inputs  26     0.1092               32.7                              2
-residual_ready         1      0.1092               2.3                               0
-wave_in                129    0.1807               170.4                             129
-APB inputs             47     0.1807               18.5                              0
-clocks                 3      0.2262               170.9                             2
-resets                 3      0.1807               184.2                             2
-JTAG inputs            2      0.1092               167.5                             2
-scan inputs            10     0.1092               515.3                             5
+sample and tag inputs  26     0.1092               37.5                              1
+residual_ready         1      0.1807               31.5                              1
+wave_in                129    0.7254               166.5                             129
+APB inputs             47     0.1807               12.8                              0
+clocks                 3      0.2262               175.5                             1
+resets                 3      0.1807               156.8                             1
+JTAG inputs            2      0.1807               93.8                              2
+scan inputs            10     0.1092               453.0                             2
 =====================  =====  ===================  ================================  ============
 
 Each waveform input runs about 800 um on Metal5 from its pin to its port
 buffer, and the flow places a diode beside every one of those buffers. The other
-diodes come from antenna repair and can differ in the release run. On the same
-layout sign-off's antenna check still lists five input nets over the kit's
-ratio of 200: ``tag_valid``, ``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]``
-and ``scan_in[6]``.
+diodes come from antenna repair. On the same layout sign-off's antenna check
+lists no net over the kit's ratio of 200, but it judges the block's wires
+alone.
 
 Except at ``wave_in``, the chip should count on no diode inside the block. It
 must assume a gate of 0.1092 um2 behind each such input and count the block's
@@ -377,7 +377,7 @@ density of at least 25% and the block's DRC runs with density. The fill script
   from the ten north ones.
 
 The own check ``topmetal2_spacing`` counted 58,788 TopMetal2 shapes in the GDS
-of release 1.1. That is the full grid, and it covers
+of release 1.2. That is the full grid, and it covers
 47.7% of the die. The abstract shows none of this fill, and a chip router
 treats TopMetal2 over the block as free.
 
@@ -431,10 +431,9 @@ beginning with a line that names the layout that the table was read from.
 
 .. BEGIN PIN TABLE
 
-Written by ``scripts/pin_table.py`` from the final layout of release 1.1, make
-release of commit 9421249 (run record *Release 1.1*), whose layout the seventh
-clean make signoff of the same commit rebuilt. It lists 428 signal pins and 20
-supply pins.
+Written by ``scripts/pin_table.py`` from the final layout of release 1.2, make
+release of commit dabe926 (run record *Release 1.2*). It lists 428 signal pins
+and 20 supply pins.
 
 ==================  =====  =========  ========  ========
 port                edge   layer      x (um)    y (um)

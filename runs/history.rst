@@ -1,7 +1,8 @@
-Path to release 1.1
+Path to release 1.2
 ===================
 
-This page keeps how the layout reached release 1.1, in the order of the runs.
+This page keeps how the layout reached releases 1.1 and 1.2, in the order of
+the runs.
 The table of runs (runs/runs.rst) has one row for each of them, and each run
 named here has its own record with the tool's lines and the figures.
 
@@ -280,3 +281,16 @@ mouth buffers for sg13g2_buf_8 in two routes, left no antenna net, and
 passed sign-off (``SIGNOFF PASS``, 29 passed; setup +0.378 ns, hold
 +0.045 ns) and every own check, ``clock_skew`` among them. It is the first
 layout of release 1.2's RTL to do both.
+
+Release 1.2
+-----------
+
+Release 1.2 is ``make release`` of commit dabe926 from a fresh clone, with
+nothing set on the command line and no other layout beside it
+(runs/release_1.2.rst). It built every database with the thirteenth clean
+run's checksums, the final database and netlist included, and ended in
+``SIGNOFF PASS artifact_subtractor: 30 passed``, its record check finding
+all 17 figures equal to the thirteenth run's runs/signoff.csv. Every own
+check passed. It took 2 h 23 min: 87 minutes of flow steps, 4 for the GDS
+fill, picture and views, 42 of sign-off and 10 more for the own checks that
+end after it.

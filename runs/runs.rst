@@ -592,6 +592,16 @@ violation count.
      - 0 after the last pass; 0 after each of five ECO routes, no antenna net left
      - 1.178 mm2
      - thirteenth_clean_run.rst
+   * - release 1.2: ``make release`` (sign-off with ``--release``) from a fresh clone
+     - dabe926
+     - verdict: SIGNOFF PASS (30 passed, record 19 of 19 with every figure equal to the thirteenth run's); every own check passed; final database as in the thirteenth run
+     - +0.378 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0
+     - 0 after the 17th pass; 0 after each of five ECO routes, no antenna net left
+     - 1.178 mm2
+     - release_1.2.rst
    * - bench at two and three lanes, local Verilator builds
      - aaafa3a
      - bench only: 11 of 11 runs pass at two and at three lanes; the resets run passes seeds 2 to 25 at one and three lanes

@@ -16,34 +16,32 @@ eight scan chains.
 
 ![Routed layout](runs/thirteenth_run_routed.png)
 
-The picture is the final layout of the thirteenth clean run (commit 1b68902,
-release 1.2's RTL). The two macro columns stand flush with the west and east
-edges, each bank's own logic sits in front of its pins in the channels, the
-lane and control logic fill the centre, and the waveform bus runs on its own
-Metal5 tracks across the middle pair of macros. The placed design is in
+The picture is the final layout of the thirteenth clean run (commit
+1b68902), which release 1.2 rebuilt with the same final database. The two
+macro columns stand flush with the west and east edges, each bank's own
+logic sits in front of its pins in the channels, the lane and control logic
+fill the centre, and the waveform bus runs on its own Metal5 tracks across
+the middle pair of macros. The placed design is in
 runs/placed.png, and release 1.1's final layout in runs/routed.png.
 
-**The layout of commit 1b68902 passes sign-off and every own check.** The
-thirteenth clean `make signoff`, from a fresh clone with nothing set on the
-command line, ended in `SIGNOFF PASS artifact_subtractor: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record`, and every own check
-passed on the same layout (runs/thirteenth_clean_run.rst). Its RTL is release
-1.2's: functional ECO 1 and the two repairs listed under Status. Release 1.2
-itself, a `make release` compared with that run's runs/signoff.csv, is not
-made yet.
+**Release 1.2 is commit dabe926.** `make release` ran from a fresh clone
+with nothing set on the command line and ended in `SIGNOFF PASS
+artifact_subtractor: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`. Its record check found all 17 figures equal to those of the
+thirteenth clean run's runs/signoff.csv, every own check passed on the same
+layout, and nothing was pending (runs/release_1.2.rst). Its RTL carries
+functional ECO 1 and the two repairs listed under Status.
 
-**Release 1.1 is commit 9421249.** `make release` ran from a fresh clone with
-nothing set on the command line and ended in `SIGNOFF PASS artifact_subtractor:
-30 passed; not applicable: frozen, rebuilt, levels, faults`. Every own check
-passed on the same layout, and nothing was pending at that release
-(runs/release_1.1.rst).
+Release 1.1 is commit 9421249 (runs/release_1.1.rst), the RTL before those
+changes.
 
 ## Targets and results
 
 Each figure names the run and commit that made it. "Thirteenth run" is the
-thirteenth clean `make signoff` of commit 1b68902 (runs/thirteenth_clean_run.rst),
-the layout of release 1.2's RTL; "release 1.1" is `make release` of commit
-9421249 (runs/release_1.1.rst).
+thirteenth clean `make signoff` of commit 1b68902 (runs/thirteenth_clean_run.rst).
+`make release` of commit dabe926 (release 1.2, runs/release_1.2.rst) built
+the same final database and gave the same figures; "release 1.1" is `make
+release` of commit 9421249 (runs/release_1.1.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -92,7 +90,7 @@ Closed:
   mode and a manifest with each view's SHA-256 (doc/integration.rst).
 - Sign-off's power window is the peak of the workload run
   (runs/power_window.rst).
-- Release 1.1 passes sign-off and every own check (above). Its commit,
+- Release 1.1 passes sign-off and every own check. Its commit,
   9421249, rebuilds its final database with the recorded SHA-256
   (bb815792…), last shown at commit 8f1df55 (runs/functional_eco_1.rst).
 - The RTL of release 1.2 (commit ebd555a and on) carries functional ECO 1
@@ -108,6 +106,11 @@ Closed:
   ns with macro leads 0.321 to 0.431 ns; runs/thirteenth_clean_run.rst). The
   tenth to twelfth runs, which each missed one own check or antenna, are in
   runs/history.rst.
+- Release 1.2 is commit dabe926: `make release` from a fresh clone passed
+  sign-off (`SIGNOFF PASS artifact_subtractor: 30 passed`, record 19 of 19,
+  every figure equal to the thirteenth run's) and every own check, in 2 h
+  23 min, with the thirteenth run's final database (SHA-256 9a86e4a4…) and
+  netlist (runs/release_1.2.rst).
 - The flow's finish, GDS merge, fill and picture run only when their inputs'
   content changes, so a second `make signoff` redoes none of them.
 - The global route's alternating checksum is explained: a pin-access list
@@ -118,9 +121,6 @@ Closed:
 
 Open (signoff/pending is empty):
 
-- Release 1.2 is not made: `make release` from a fresh clone of commit
-  1b68902 or later, compared with the runs/signoff.csv of the thirteenth
-  clean run, has not been run.
 - The timing ECO mends an antenna net whose diodes do not help by swapping
   one gate a route, and it routes at most five times. In the thirteenth
   clean run the one such net took two swaps, in the fourth and fifth
@@ -139,8 +139,10 @@ Open (signoff/pending is empty):
 - A tag presented in the cycle of a BIST start request or the three cycles
   before it is discarded and never counted as dropped, even where four
   records capture (doc/spec.rst, "Memory BIST").
-- Run time: release 1.1 took 3 h 58 min from start to verdict beside a
-  second full run of the same commit. Two sign-off runs side by side need
+- Run time: release 1.2 took 2 h 23 min from start to the end of its own
+  checks with only `make ci` beside it for 18 minutes; release 1.1 took
+  3 h 58 min from start to verdict beside a second full run of the same
+  commit. Two sign-off runs side by side need
   more than the machine's 48 GB: the seventh clean `make signoff`, the second
   of the two, lost its first sign-off to the memory stop and reached its
   verdict 5 h 25 min after its first start (runs/seventh_clean_run.rst).
