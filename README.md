@@ -50,7 +50,7 @@ release` of commit 9421249 (runs/release_1.1.rst).
 | lane count | 1 to 3, nearest 32,000 cells as placed | 1 lane | trial synthesis of commit 76b559f (runs/trial_synthesis.rst) |
 | cells | about 32,000 at the lane count built | 67,598 placed in the final layout, fill and decap left out (missed, open) | sign-off's `placed_cells`, thirteenth run |
 | lane cycles per window N x L / 64, window interval W | each at most 160 | 129.1 (N = 8,265, L = 1); W = 129 | bench `test=workload` in sign-off, thirteenth run (runs/signoff.csv) |
-| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 48 s (over the 40 s that sign-off aims at, a note only) | sign-off `bench`, `coverage` and `mutants`, thirteenth run |
+| bench, coverage, mutants | every run passes, 90% of lines and branches, 85% and 70% of mutants | pass: lines 98.7%, branches 95.5%, mutants 96.7% and 85%; bench runs 48 s in the thirteenth run (over the 40 s that sign-off aims at, a note only), and 27.5 s in release 1.2 | sign-off `bench`, `coverage` and `mutants`, thirteenth run |
 | utilization and aspect | 52% of the core, about 1.8 to 1 | 51.97% at placement, where the outline is sized for 52.0%; 54.25% in the final layout; 1.799 (core 3,297.6 x 1,833.3 um) | ninth clean run, commit 8e807fc (placement, the same databases up to the detailed route); own check `utilization`, thirteenth run |
 | global and detailed route | no overflow, no violation | overflow 0 on every layer, with the waveform bus on its own track plan outside global routing (runs/track_plan.rst); 0 violations at the detailed route and after each of the ECO's five routes | thirteenth run |
 | crossings and gate-level bench | every crossing listed with its scheme; every run passes on the synthesized and final netlists | pass, 13 and 22 items | sign-off `crossings` and `gatesim`, thirteenth run |
